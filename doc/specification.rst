@@ -1,0 +1,453 @@
+Suleja-JD specification
+=======================
+
+Suleja-JD is the joint detector of a TD-SCDMA handset modem. It takes one downlink timeslot of chip samples from two
+antennas and the channel estimates of up to 16 codes at spreading factor 16, and returns the slot's soft symbols with
+their code index. Detection is a blockwise decision-feedback equalizer. The block correlates the combined responses into
+a block-tridiagonal system matrix, factors it by the block Schur recursion, derives a feedforward filter and a feedback
+matrix from the converged factor, whitens each data field across its blocks and then decides the blocks in reverse
+order, subtracting the interference of the block decided just before.
+
+The block is one flat level, ``suleja_jd``, closed in IHP SG13G2 on the yield-approved cell subset at 115 MHz, with
+ten single-port SRAM macros.
+
+Slot and data flow
+------------------
+
+A timeslot holds 864 chips: data field 1 (chips 0 to 351), the midamble (352 to 495), data field 2 (496 to 847) and the
+guard period (848 to 863). A data field carries 22 symbols per code, so it is 22 blocks of 16 symbols, one symbol of
+every code per block. Symbol ``k`` of block ``n`` is spread by the 16-chip code of code ``k`` over chips ``16n`` to
+``16n+15`` of its field, and the 16-tap channel stretches it over 31 chips. A block therefore overlaps only the next
+block, and the system matrix of a field is block tridiagonal with equal blocks.
+
+For slot ``s`` the work runs in this order.
+
+1. The sample writer stores slot ``s`` in one sample buffer while the lane array reads slot ``s-1`` from the other.
+2. The response builder takes slot ``s``'s estimate set, builds the combined response of every code and antenna, and
+   stores them in the response buffer. It hands the set's midamble values to the sample writer, which stores them in
+   the spare words of the slot's sample buffer.
+3. Once samples, responses and a set-up are complete for the slot, the lane array is free and the feedback unit has
+   released the memories that the next jobs write, the scheduler starts the lane array's job program.
+4. The feedback unit decides each field as soon as its feedforward outputs are complete, and sends soft symbols and a
+   trailer word to the symbol port.
+
+Ports
+-----
+
+Every port is synchronous to ``core_clk`` except the APB group, which is synchronous to ``apb_clk``. Reset inputs are
+asynchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs (driven low in the RTL, stitched by the flow)
+   * - ``smp_valid``
+     - in
+     - 1
+     - Sample word valid
+   * - ``smp_first``
+     - in
+     - 1
+     - First chip of a slot, with ``smp_valid``
+   * - ``smp_slot``
+     - in
+     - 8
+     - Slot number, sampled with ``smp_first``
+   * - ``smp_data``
+     - in
+     - 32
+     - One chip of both antennas
+   * - ``est_valid``
+     - in
+     - 1
+     - Estimate word valid
+   * - ``est_ready``
+     - out
+     - 1
+     - Estimate word accepted when both are high
+   * - ``est_first``
+     - in
+     - 1
+     - Header word of an estimate set
+   * - ``est_last``
+     - in
+     - 1
+     - Last word of an estimate set
+   * - ``est_data``
+     - in
+     - 64
+     - Estimate word
+   * - ``sym_valid``
+     - out
+     - 1
+     - Symbol word valid
+   * - ``sym_ready``
+     - in
+     - 1
+     - Symbol word accepted when both are high
+   * - ``sym_last``
+     - out
+     - 1
+     - Trailer word of a slot
+   * - ``sym_data``
+     - out
+     - 32
+     - Soft symbol or trailer
+   * - ``apb_clk``
+     - in
+     - 1
+     - APB clock, 40 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - APB reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - Transfer done, one wait state on every access
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Error on an unmapped address or a write to a read-only register
+   * - ``apb_irq``
+     - out
+     - 1
+     - Interrupt, level, in ``apb_clk``
+
+Sample stream
+~~~~~~~~~~~~~
+
+``smp_data`` carries one chip: bits 7:0 antenna 0 in-phase, 15:8 antenna 0 quadrature, 23:16 antenna 1 in-phase and
+31:24 antenna 1 quadrature, each a signed 8-bit value. A slot is exactly 864 words, the first with ``smp_first``. Words
+may come in consecutive cycles or with gaps. The port has no ready.
+
+A slot is dropped and counted in ``DROP_COUNT`` when its ``smp_first`` finds no free sample buffer, when a new
+``smp_first`` arrives before 864 words, or when words arrive with no slot started (the ``smp_first`` was lost in reset).
+Words after the 864th and before the next ``smp_first`` are ignored. The port is dead while ``core_rst_n`` is low and for
+the two ``core_clk`` cycles after it rises, while the reset synchronizer releases.
+
+Estimate port
+~~~~~~~~~~~~~
+
+An estimate set is 289 words. Word 0 is the header, with ``est_first`` high and the slot number in bits 7:0 (other
+bits zero). Words 1 to 256 are the channel estimates, in the order code ``k`` (0 to 15), antenna ``a`` (0, 1), tap pair
+``p`` (0 to 7). Each word holds taps ``2p`` (bits 31:0) and ``2p+1`` (bits 63:32), each as a 16-bit in-phase value in the
+low half and a 16-bit quadrature value in the high half. Words 257 to 288 are the midamble's contribution to chips 352
+to 367 and 496 to 511 of each antenna, in the order region (first, second), antenna, chip pair, packed like the taps. The
+contributions to chips 367 and 511 are zero. Word 288 has ``est_last`` high. Codes that the slot's code mask excludes
+still send their words, and the builder ignores them.
+
+A header is accepted only for a slot whose samples have started and whose set has not yet been built. The port holds a
+header (``est_ready`` low) while its slot number is ahead of the newest slot that the sample writer has started, by 1 to
+127 modulo 256. A set for any other slot is taken and discarded, and counted. After a core reset, and after a set that
+ends early or runs long, words are discarded up to the next header.
+
+Symbol port
+~~~~~~~~~~~
+
+Soft symbols leave in decision order: field 1 from block 21 down to block 0, then field 2 from block 21 down to 0, and
+within a block the codes in ascending order, skipping codes that the slot's code mask excludes. A trailer word with
+``sym_last`` ends every slot, including a slot that was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - Symbol
+     - 31:28
+     - Code index
+   * -
+     - 27
+     - Field (0 for field 1)
+   * -
+     - 26:22
+     - Block (0 to 21)
+   * -
+     - 21:11
+     - Soft in-phase value, signed, 128 per symbol unit
+   * -
+     - 10:0
+     - Soft quadrature value, signed, 128 per symbol unit
+   * - Trailer
+     - 31:24
+     - Slot number
+   * -
+     - 23:8
+     - Code mask the slot was detected with (zero for a dropped slot)
+   * -
+     - 7:0
+     - Slot status (see ``STATUS`` bits 7:0)
+
+``sym_valid`` stays high with the same word until ``sym_ready`` is seen high. One word leaves in every cycle in which
+``sym_ready`` stays high and words are waiting.
+
+Registers
+---------
+
+The register file is in ``apb_clk``. Every access takes one wait state, since ``apb_pready`` is registered from
+``apb_psel``. Set-up registers are written freely. ``COMMIT`` copies them into the transfer registers and sends them to
+the core as one set. Reads never wait for the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534A4401
+     - Block identifier and version
+   * - 0x004
+     - ``CODE_MASK``
+     - RW
+     - 0
+     - Bits 15:0, code ``k`` active when bit ``k`` is set
+   * - 0x008
+     - ``MOD_MASK``
+     - RW
+     - 0
+     - Bits 15:0, code ``k`` is 16QAM when bit ``k`` is set, else QPSK
+   * - 0x00C
+     - ``NOISE``
+     - RW
+     - 0
+     - Bits 15:0, noise loading added to the normalized diagonal
+   * - 0x010
+     - ``SCRAMBLE``
+     - RW
+     - 0
+     - Bits 31:0, scrambling code, two bits per chip, chip ``q`` in bits ``2q+1:2q``
+   * - 0x014
+     - ``FIRST_SLOT``
+     - RW
+     - 0
+     - Bits 7:0, first slot number that the set applies to
+   * - 0x018
+     - ``COMMIT``
+     - RW
+     - 0
+     - Write 1 to bit 0 to send the set. Reads bit 0 busy (transfer in progress), bit 1 the core holds a valid set
+   * - 0x01C
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Sticky events, cleared by writing 1
+   * - 0x020
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Bits 7:0, ``apb_irq`` is high while ``STATUS & IRQ_ENABLE`` is not zero
+   * - 0x024
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Bits 15:0, slots dropped, saturating
+   * - 0x028
+     - ``PIVOT_CODES``
+     - RO
+     - 0
+     - Bits 15:0, codes whose pivot reached the floor in the last detected slot
+   * - 0x02C
+     - ``LAST_SLOT``
+     - RO
+     - 0
+     - Bits 7:0 the last slot number completed, bit 8 set once any slot completed
+
+``STATUS`` bits: 0 slot completed, 1 slot dropped, 2 slot dropped for lack of a valid set, 3 pivot floor reached,
+4 estimate set discarded, 5 set-up taken by the core. Bits 7:0 of a trailer word use the same positions for that slot.
+A write to ``COMMIT`` while busy is ignored and sets ``apb_pslverr``.
+
+The core keeps two sets, the current one and a pending one. A committed set becomes pending and replaces an older
+pending set. At each estimate header, a pending set whose ``FIRST_SLOT`` is the header's slot number or behind it (by
+0 to 127 modulo 256) becomes the current set. The slot keeps a copy of the current set through building, detection,
+decisions and its trailer. A slot whose header finds no current set is dropped with ``STATUS`` bit 2.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Macro
+     - Words
+   * - 0
+     - ``u_smp0``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512
+   * - 1
+     - ``u_smp1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512
+   * - 2
+     - ``u_rsp``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512
+   * - 3
+     - ``u_gen0``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 256
+   * - 4
+     - ``u_gen1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 256
+   * - 5
+     - ``u_fft``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512
+   * - 6 to 9
+     - ``u_fb0`` to ``u_fb3``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 256 each
+
+In the job program, bank ``SMP`` means the sample buffer of the slot being detected (bank 0 or 1). An address beyond a
+256-word bank's size wraps, so bit 8 is ignored there.
+
+Word formats
+~~~~~~~~~~~~
+
+A complex word holds two complex values: value 0 in bits 31:0 and value 1 in bits 63:32, each with a signed 16-bit
+in-phase part in the low half and quadrature part in the high half. The value index ``v`` of a complex value is
+``2 * word + half``.
+
+A sample word holds chips ``2m`` (bits 31:0) and ``2m+1`` (bits 63:32) of a slot, each in the ``smp_data`` format. The
+element index ``e`` of a sample is ``2 * chip + antenna``, so the word is ``e / 4``. Words 0 to 431 hold the slot's
+chips. Words 432 to 463 hold the midamble contributions as complex words, in the estimate set's order. Words 480 to
+495 are the lane array's scratch for the whitened vector.
+
+Every write is a whole word. The wrappers tie ``A_BM`` high, ``A_DLY`` high and the BIST inputs inactive.
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+A request (enable, write enable, address, write data) presented in cycle ``c`` is registered at the end of ``c``, reaches
+the macro at the next edge, and the read word is registered at the edge after. The read data is therefore valid in
+cycle ``c + 3``. A wrapper accepts one request every cycle.
+
+Lane array engine
+-----------------
+
+The lane array runs a fixed job program, one operation at a time. ``LANES`` lanes (4) each hold one complex
+accumulator. In every term cycle, lane ``l`` adds the product of an operand ``a`` and an operand ``b_l``. The upper 12
+bits of each 16-bit component are multiplied (``x[15:4]``, signed), and a sample is taken as the 16-bit value
+``s * 256``. The accumulator is 40 bits per component and never wraps in the program below, so the order of the terms
+does not change a result.
+
+Operations
+~~~~~~~~~~
+
+A MAC operation produces an output matrix row by row. Row ``r`` has up to four groups ``g``, and lane ``l`` of group
+``g`` produces column ``j = 4g + l``. The loops are, outermost first: block ``b`` (0 to ``nblk-1``), row index ``o`` (0
+to ``rows-1``, with ``r = o`` or ``r = rows-1-o`` when reversed), group ``g`` (those selected by ``gsel``), segment, and
+term ``t``. ``gsel`` is one of ``all`` (0 to 3), ``upper`` (``g >= r/4``), ``lower`` (``g <= r/4``) or ``diag``
+(``g = r/4``).
+
+Each of up to three segments has its own term range and operands. Its terms run from ``t_lo`` to ``t_hi - 1``, where
+``t_lo`` is 0, ``r+1`` or ``4g`` and ``t_hi`` is a constant ``n``, ``r`` or ``4g+4``. A segment can be limited to one
+block index. Term ``t`` splits into ``t_low = t mod tmod`` and ``t_high = t / tmod``, with ``tmod`` 16, 31 or 32.
+
+* Operand ``a`` comes from one bank. Its index is
+  ``base + s_blk*b + s_row*r + s_grp*g + s_low*t_low + s_high*t_high``: a value index for format ``c16``, or an element
+  index for format ``smp8``. Format ``self`` takes each lane's own ``b_l`` conjugated, for a squared norm.
+* Operands ``b_0`` and ``b_1`` are the two values of one word of bank ``X``, and ``b_2`` and ``b_3`` the two values of the
+  word at the same address in bank ``Y``. The word address follows the same affine form.
+* Either operand can be conjugated, and a segment can subtract its products.
+
+The accumulators start at zero, at one (``ONE`` on the real part) in the lane whose column equals ``r`` and zero
+elsewhere (``ident``), or at the two words of a matrix in pair layout (``mem``).
+
+At the end of a row and group the lanes write back. Each lane rounds its accumulator, right shifted by ``shift`` (plus
+the slot's normalization shift ``NSH`` where the operation says so), by adding half of the last kept bit before the shift, and saturates
+to 16 bits per component. Options then apply in this order.
+
+* ``noise``: the lane whose column equals ``r`` adds ``NOISE`` to its real part, saturating.
+* ``unit``: the lane whose column equals ``r`` and whose code is masked out gives ``ONE``.
+* ``pivot``: the lane whose column equals ``r`` sends its real part ``p`` to the reciprocal square root unit, which
+  returns ``INV[r]`` for ``max(p, FLOOR)`` and flags code ``r`` if ``p < FLOOR``. Lanes hold their results until
+  ``INV[r]`` is ready.
+* ``scale``: every lane multiplies its result by ``INV[r]``, rounds and saturates (see Fixed point).
+* ``lzero``: lanes whose column is below ``r`` give zero.
+* ``norm``: the lanes whose column equals ``r`` take part in the maximum that sets ``NSH`` at the end of the operation.
+
+The results go to the destination in pair layout: lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word at
+the same address in bank ``Y``. With ``gsplit``, odd groups use a second pair of banks and every group uses ``g/2`` in
+its address. A second destination can take the same row in row-major layout (words ``2g`` and ``2g+1`` of the row) in one
+bank. With ``drain`` set, a new row starts only once every write of the operation has reached its bank.
+
+A copy operation reads a matrix in row-major layout from one bank and writes it in pair layout to two banks.
+
+Matrix layouts
+~~~~~~~~~~~~~~
+
+A 16-column matrix ``M`` in pair layout at ``(X, Y, base)`` keeps ``M[r][4g], M[r][4g+1]`` in word ``base + 4r + g``
+of bank ``X`` and ``M[r][4g+2], M[r][4g+3]`` in the same word of bank ``Y``. In row-major layout at ``(Z, base)`` it keeps
+``M[r][2q], M[r][2q+1]`` in word ``base + 8r + q``, so ``M[r][c]`` is value ``2*base + 16r + c``.
+
+Feedback unit
+-------------
+
+For each field the feedback unit decides blocks 21 down to 0. For block ``n`` and code ``k``
+
+    y = v_n[k] - round(sum_j B[k][j] d_{n+1}[j] / 2^BSHIFT)
+
+where ``v_n`` is the whitened feedforward output, ``B`` the feedback matrix, and ``d_{n+1}[j]`` the decisions of the
+block decided before (zero for block 21 and for masked codes). Decisions are integers per component, in {-1, +1} for
+QPSK and {-3, -1, +1, +3} for 16QAM, with one symbol unit equal to ``VONE`` = 1024 in ``v`` and ``y``. The slicer maps a
+component ``x`` to +1 when ``x >= 0`` (QPSK). For 16QAM it gives +3 for ``x >= 2048``, +1 for ``0 <= x < 2048``, -1 for
+``-2048 <= x < 0`` and -3 for ``x < -2048``. The soft output is ``y / 8`` per component, rounded toward minus infinity and
+saturated to 11 bits.
+
+``v_n[k]`` of field ``f`` is value ``2*VBASE_f + 16n + k`` of the response bank. Row ``k`` of ``B`` is read eight taps a
+cycle: word ``BBASE + 2k + h`` of feedback bank ``fb_m`` holds ``B[k][8h + 2m]`` and ``B[k][8h + 2m + 1]``.
+
+The loop from a decision register to the next decision that depends on it takes at most five cycles.
