@@ -362,8 +362,8 @@ in-phase part in the low half and quadrature part in the high half. The value in
 
 A sample word holds chips ``2m`` (bits 31:0) and ``2m+1`` (bits 63:32) of a slot, each in the ``smp_data`` format. The
 element index ``e`` of a sample is ``2 * chip + antenna``, so the word is ``e / 4``. Words 0 to 431 hold the slot's
-chips. Words 432 to 463 hold the midamble contributions as complex words, in the estimate set's order. Words 480 to
-495 are the lane array's scratch for the whitened vector.
+chips. Words 432 to 463 hold the midamble contributions as complex words, in the estimate set's order. Words 464 to
+511 are not used.
 
 Every write is a whole word. The wrappers tie ``A_BM`` high, ``A_DLY`` high and the BIST inputs inactive.
 
@@ -380,8 +380,9 @@ Lane array engine
 The lane array runs a fixed job program, one operation at a time. ``LANES`` lanes (4) each hold one complex
 accumulator. In every term cycle, lane ``l`` adds the product of an operand ``a`` and an operand ``b_l``. The upper 12
 bits of each 16-bit component are multiplied (``x[15:4]``, signed), and a sample is taken as the 16-bit value
-``s * 256``. The accumulator is 40 bits per component and never wraps in the program below, so the order of the terms
-does not change a result.
+``s * 256``. Conjugation negates the imaginary part after this truncation, so ``conj(x)`` multiplies as
+``(x_re[15:4], -x_im[15:4])``. The accumulator is 40 bits per component and never wraps in the program, so the order of
+the terms does not change a result. The job program, its constants and its memory map are in section Detection.
 
 Operations
 ~~~~~~~~~~
@@ -393,8 +394,9 @@ term ``t``. ``gsel`` is one of ``all`` (0 to 3), ``upper`` (``g >= r/4``), ``low
 (``g = r/4``).
 
 Each of up to three segments has its own term range and operands. Its terms run from ``t_lo`` to ``t_hi - 1``, where
-``t_lo`` is 0, ``r+1`` or ``4g`` and ``t_hi`` is a constant ``n``, ``r`` or ``4g+4``. A segment can be limited to one
-block index. Term ``t`` splits into ``t_low = t mod tmod`` and ``t_high = t / tmod``, with ``tmod`` 16, 31 or 32.
+``t_lo`` is 0, ``r+1`` or ``4g`` and ``t_hi`` is a constant ``n``, ``r`` or ``4g+4``. An empty range gives no term. A
+segment can be limited to one block index. Term ``t`` splits into ``t_low = t mod tmod`` and ``t_high = t / tmod``, with
+``tmod`` 16, 31 or 32.
 
 * Operand ``a`` comes from one bank. Its index is
   ``base + s_blk*b + s_row*r + s_grp*g + s_low*t_low + s_high*t_high``: a value index for format ``c16``, or an element
@@ -403,28 +405,48 @@ block index. Term ``t`` splits into ``t_low = t mod tmod`` and ``t_high = t / tm
   word at the same address in bank ``Y``. The word address follows the same affine form.
 * Either operand can be conjugated, and a segment can subtract its products.
 
-The accumulators start at zero, at one (``ONE`` on the real part) in the lane whose column equals ``r`` and zero
-elsewhere (``ident``), or at the two words of a matrix in pair layout (``mem``).
+The accumulators start at zero, at ``ONE * 2^shift`` on the real part in the lane whose column equals ``r`` and zero
+elsewhere (``ident``), or at the two words of a matrix in pair layout, each component multiplied by ``2^shift``
+(``mem``). ``shift`` is the operation's own shift, without ``NSH``.
 
-At the end of a row and group the lanes write back. Each lane rounds its accumulator, right shifted by ``shift`` (plus
-the slot's normalization shift ``NSH`` where the operation says so), by adding half of the last kept bit before the shift, and saturates
-to 16 bits per component. Options then apply in this order.
+At the end of a row and group the lanes write back. Each lane rounds its accumulator, right shifted by
+``sh = shift + NSH`` (``NSH`` only where the operation says so; ``sh`` is never negative), by adding half of the last
+kept bit before the shift, and saturates to 16 bits per component. With ``r12`` the result keeps 12 bits instead: the
+lane shifts by ``sh + 4`` with the same rounding, saturates to 12 bits and stores the value times 16, so that the low
+four bits are zero and a later ``x[15:4]`` is exact. Options then apply in this order.
 
 * ``noise``: the lane whose column equals ``r`` adds ``NOISE`` to its real part, saturating.
 * ``unit``: the lane whose column equals ``r`` and whose code is masked out gives ``ONE``.
-* ``pivot``: the lane whose column equals ``r`` sends its real part ``p`` to the reciprocal square root unit, which
-  returns ``INV[r]`` for ``max(p, FLOOR)`` and flags code ``r`` if ``p < FLOOR``. Lanes hold their results until
-  ``INV[r]`` is ready.
-* ``scale``: every lane multiplies its result by ``INV[r]``, rounds and saturates (see Fixed point).
+* ``pivot``: the lane whose column equals ``r`` sends ``p``, the real part of its 16-bit result (shift ``sh``, no
+  ``r12``), to the reciprocal square root unit. The unit returns ``INV[r] = (m, e)`` for ``max(p, FLOOR)`` and flags code
+  ``r`` if ``p < FLOOR``. The lanes keep their accumulators until ``INV[r]`` is ready.
+* ``scale``: every lane forms ``w = sat12(round(acc >> (e + 4)))`` from its accumulator for each component, then
+  ``sat12(round((w * m) >> 10)) * 16``, with ``m`` and ``e`` from ``INV[r]``. An operation without ``pivot`` uses the
+  ``INV`` values of the last ``pivot`` operation.
 * ``lzero``: lanes whose column is below ``r`` give zero.
-* ``norm``: the lanes whose column equals ``r`` take part in the maximum that sets ``NSH`` at the end of the operation.
+* ``norm``: with format ``self``, every lane takes part in the maximum of the real part of the accumulators, and at the
+  end of the operation ``NSH = max(1, bitlength(maximum) - 14)``.
 
-The results go to the destination in pair layout: lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word at
-the same address in bank ``Y``. With ``gsplit``, odd groups use a second pair of banks and every group uses ``g/2`` in
-its address. A second destination can take the same row in row-major layout (words ``2g`` and ``2g+1`` of the row) in one
-bank. With ``drain`` set, a new row starts only once every write of the operation has reached its bank.
+The results go to the destination in pair layout: lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word
+at the same address in bank ``Y``, at ``base + d_blk*b + d_row*r + g``. With ``gsplit``, groups 1 and 3 use a second
+pair of banks and every group uses ``g/2`` in place of ``g``. A second destination can take the same row in row-major
+layout in one bank, at words ``base + d_blk*b + d_row*r + 2g`` and ``+ 1``. Every address is taken modulo the bank
+size.
 
-A copy operation reads a matrix in row-major layout from one bank and writes it in pair layout to two banks.
+With ``drain`` set, the last term of each segment whose range ends at ``r`` waits until every write of the operation's
+earlier rows has reached its bank. That term reads row ``r-1`` of the operation's own output, and the earlier rows
+have landed by then because the row before waited the same way. Starting each row only after every write has landed
+is also correct, only slower.
+
+An operation starts once every write of the operation before it has reached its bank.
+
+A copy operation writes a 16-column matrix ``M`` in pair layout to two banks, at ``base + 4r + g``. It reads ``M[r][c]``
+from one bank as value ``src + 16r + c`` (row order, two words for each row and group) or ``src + r + col*c`` with
+``col`` 16 or 64 (column order, four words for each pair of rows and group).
+
+The Schur job runs up to ``STEP_CAP`` steps. After the ``chol`` operation of step ``s >= 1``, when every ``INV[r]``
+has the same ``e`` as in step ``s-1`` and an ``m`` within ``CONVERGED_LSB``, the step's ``solve`` is skipped and the job
+goes on with the operations after the Schur job.
 
 Matrix layouts
 ~~~~~~~~~~~~~~
