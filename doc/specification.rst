@@ -473,3 +473,124 @@ saturated to 11 bits.
 cycle: word ``BBASE + 2k + h`` of feedback bank ``fb_m`` holds ``B[k][8h + 2m]`` and ``B[k][8h + 2m + 1]``.
 
 The loop from a decision register to the next decision that depends on it takes at most five cycles.
+
+.. include:: detection.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode func
+     - Mode shift
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.70 ns (115 MHz), from the modem clock generator
+     - 40 ns, the tester clock
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 25 ns (40 MHz), asynchronous to ``core_clk``
+     - 40 ns, the same tester clock in phase with ``core_clk``
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are low. In mode ``shift`` both are high and the tester drives both clock
+pins at 25 MHz, so the two trees are timed together. The design is full scan with eight balanced chains, ``scan_in[i]``
+to ``scan_out[i]``, stitched by the flow after placement. Every clock gate is a ``jd_clock_gate`` around
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every flip-flop shifts.
+
+The subset has no lockup latch. A chain may pass from one clock tree to the other at most once, and never ends on a
+synchronizer's first stage. Where a chain passes from a ``core_clk`` flip-flop to an ``apb_clk`` flip-flop, or back, it
+goes through a retiming flip-flop clocked by the inverted launching clock (an approved flip-flop behind an approved
+inverter). This gives half a tester cycle of margin in either direction when the two clock pins arrive with up to
+several nanoseconds of skew on the tester, where the block's own hold repair assumes aligned clocks.
+
+Each domain has an asynchronous active-low reset. It asserts at once and releases through the two-flop
+``jd_reset_sync``, which ``test_mode`` bypasses. A reset of one domain leaves the other domain running, returns the
+handshakes between them to idle, and stops its own ports from accepting transfers.
+
+* A core reset aborts the slot in progress without a trailer, empties both sample buffers, discards estimate words up
+  to the next header and drops the current and pending set-up. The core then drops every slot, with ``STATUS`` bit 2,
+  until a set is committed again. ``est_ready`` and ``sym_valid`` are low while the core is in reset and for the
+  synchronizer's two cycles after it.
+* An APB reset returns every register to its reset value and aborts a set-up transfer in flight. The core then keeps
+  its previous set, or has already taken the complete new one, never a cleared or mixed set. Detection goes on.
+
+A reset must stay low for at least the minimum length below, so that the other domain's synchronizers see the
+handshake return to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 12 cycles of ``core_clk`` and at least 4 cycles of ``apb_clk`` (105 ns in mode ``func``)
+   * - ``apb_rst_n``
+     - 3 cycles of ``apb_clk`` and at least 9 cycles of ``core_clk`` (75 ns in mode ``func``)
+
+The core reset is the longer one because the APB side's status synchronizer and acknowledge take four ``apb_clk``
+cycles to drain. A shorter core reset lets the core take a stale acknowledge for its first status transfer after the
+reset, and the events of that transfer are lost.
+
+Floorplan
+---------
+
+The block is one rectangle, wider east to west by about 1.6 to 1. The core area follows from 52% utilization, counted as
+standard-cell plus macro area over core area on the synthesized netlist. The four 512x64 macros (784.48 by 191.34 um)
+and six 256x64 macros (784.48 by 118.78 um) cover 1.159 mm2, and about 0.73 mm2 of cells are expected, so the core is
+about 3.63 mm2, near 2,410 by 1,506 um. The outline is fixed at RTL freeze.
+
+The macros stand in two columns, each 784 um wide and flush with its core edge. The west column holds the input
+memories and the generator banks, from north to south ``u_smp0`` (R0), ``u_smp1`` (MX), ``u_rsp`` (MX), ``u_gen0`` (R0)
+and ``u_gen1`` (MX). The east column holds the factor memories, ``u_fb0`` (R0), ``u_fb1`` (MX), ``u_fb2`` (R0),
+``u_fb3`` (MX) and ``u_fft`` (MX). Macros whose pin edges face each other share a channel of 150 um. A macro whose pin
+edge faces a back edge keeps 100 to 150 um, and back edges are 20 um apart. Every bus leaves along its channel into the
+centre band, since only Metal5 is free over a macro. The centre band holds the lanes, the operand network, the rsqrt
+unit, the scheduler and the APB register file. The response builder sits in the channel beside the ``est_*`` pins, and
+the feedback unit between the upper east channels, with the symbol buffer next to the ``sym_*`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``smp_*``, ``est_*``
+     - West, at the sample writer's and builder's channels
+   * - ``sym_*``
+     - East
+   * - ``apb_*``
+     - North, over the centre band
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``
+     - South
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails along the rows, Metal5 straps east to west over the cells and
+across the SRAMs' Metal4 supply pins, TopMetal1 straps north to south, and TopMetal2 straps east to west, which are the
+block's supply pins. ``VDDARRAY!`` joins ``VDD``. The static IR drop stays within 2% per rail at the workload's power.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The macro clock pins hang on an early branch of the ``core_clk`` tree, ahead of the wrapper clock gates, about 1.1 ns
+before the registers at the slow corner. Read data then has the margin of that offset, and the input hold of
+``A_ADDR`` and ``A_DIN`` (0.85 to 1.06 ns at slow) is met without delay buffers, which the subset lacks. Every macro
+input comes straight from a register and every ``A_DOUT`` goes straight into one, so the offset costs the write path
+nothing it needs. Leaves of the tree drive at most eight sinks, the kit's fanout limit.
+
+Sizes and margins
+-----------------
+
+A pipeline stage has about 7.15 ns of slow-corner logic. The period of 8.70 ns loses the setup uncertainty of 0.26 ns,
+the scan flip-flop's clock-to-output and setup time (about 0.36 ns together) and a tenth of the tree delay after the
+launch and capture branches split, which the 5% derate leaves as skew. The remaining path is derated by 5%, and the
+launching flip-flop's own 0.38 ns is taken off: (8.70 - 0.26 - 0.36 - 0.1 x tree) / 1.05 - 0.38.
+
+The symbol port's ``sym_ready`` arrives 5.65 ns after the clock, so about 3.05 ns remain inside the block. It drives only
+the output registers' load enable through a short buffer tree and a 2:1 mux, and a registered copy feeds the fill
+level. The APB inputs and outputs have 12.5 ns each, so a path from an input to an output would need 25.75 ns with the
+uncertainty, more than the 25 ns period, and ``apb_pready`` is registered from ``apb_psel``.
+
+A full-load slot takes the job program's cycles (section Cycle budget) plus the feedback unit's last field (22 blocks of
+32 cycles) and the scheduler's start-up. The goal is 30,000 cycles at four lanes. A slot of 675 us is 77,600 cycles, so
+contiguous slots never back up.

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Run the SRAM wrapper unit test with the kit macro model (SIM=verilator or icarus, SEED=N, RTL_DIR=another RTL folder)
+set -euo pipefail
+
+words=${WORDS:-512}
+name=jd_sram_${words}x64
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
+sim=${SIM:-verilator}
+seed=${SEED:-1}
+out=$root/build/unit/$name/$sim
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+bench=$root/tests/unit/jd_sram_512x64/tb_jd_sram.sv
+sources=("$bench" "$rtl/jd_sram_512x64.sv" "$rtl/jd_sram_256x64.sv" "$rtl/jd_clock_gate.sv"
+         "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$macros/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+         "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+
+mkdir -p "$out"
+for file in "${sources[@]}" "$cells/sg13g2_stdcell.v"; do
+  test -f "$file" || { echo "missing $file"; exit 1; }
+done
+echo "Building tb_jd_sram for $name with $sim"
+if [ "$sim" = icarus ]; then
+  # Take the one cell from the kit's file, which Icarus cannot read whole (ifnone on edge paths)
+  { echo '`timescale 1ns/10ps'; sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' "$cells/sg13g2_stdcell.v"; } > "$out/sg13g2_slgcp_1.v"
+  grep -q endmodule "$out/sg13g2_slgcp_1.v" || { echo "sg13g2_slgcp_1 not found in the kit"; exit 1; }
+  iverilog -g2012 -P "tb_jd_sram.WORDS=$words" -o "$out/tb.vvp" "${sources[@]}" "$out/sg13g2_slgcp_1.v" \
+    "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+  echo "Running with seed $seed"
+  vvp -n "$out/tb.vvp" +seed="$seed" | tee "$out/run.log"
+else
+  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+    --top-module tb_jd_sram -GWORDS="$words" -Mdir "$out/obj" "${sources[@]}" "$cells/sg13g2_stdcell.v" \
+    "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+  echo "Running with seed $seed"
+  "$out/obj/Vtb_jd_sram" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" | tee "$out/run.log"
+fi
+grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"
