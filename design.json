@@ -27,24 +27,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.7, "target_ns": 8.7},
-    {"port": "apb_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "suleja_jd_tb",
-    "files": ["tb/jd_tb_pkg.sv", "tb/suleja_jd_tb.sv"],
+    "files": [
+      "tb/jd_tb_pkg.sv",
+      "tb/suleja_jd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=light",
+      "+test=twopath",
+      "+test=midamble",
+      "+test=pivots",
+      "+test=setups",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=resets",
+      "+test=transfer +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=drops",
+      "+test=set_resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jd_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/suleja_jd/setup.tcl", "sdc": ["constraints/suleja_jd_func.sdc"]},
-  "goal": {"figure": "bench_slot_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/suleja_jd/setup.tcl",
+    "sdc": [
+      "constraints/suleja_jd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
