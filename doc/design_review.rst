@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by reviewers who had no part in it. Each
 reviewer worked concrete cases through the plan and reported only faults that a case could show. The table keeps
 each finding with its severity, the fix that the plan took (or the reason for none) and the test or run that covers
-it. Rows R1 to R14 come from the review of the plan. Rows C1 to C5 come from a second reading of the plan, and rows S1
-onwards from the review of this specification.
+it. Rows R1 to R14 come from the review of the plan, rows C1 to C5 from a second reading of the plan, and rows S1 to
+S13 from the review of the specification. Each row states the design as it now stands, and open rows say so.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +73,8 @@ onwards from the review of this specification.
    * - R9
      - An access in the first cycles after a reset meets logic still in reset.
      - Medium
-     - ``apb_pready`` registered from ``apb_psel`` alone (one wait state). The sample port's dead time is stated and
-       a missed start counts as a dropped slot.
+     - ``apb_pready`` registered, with one wait state (see S9). The sample port's dead time is stated and a missed
+       start counts as a dropped slot.
      - Bench run with an APB access and a sample start in each of the first three cycles after each reset.
    * - R10
      - Shared channels of 100 um cannot carry two macros' buses.
@@ -103,3 +103,111 @@ onwards from the review of this specification.
      - No change. The lock is a ceiling of twice the plan. The project holds its own count to 32,000 by the
        ``LANES`` rule.
      - The cell count at every synthesis, in the run records.
+   * - C1
+     - While ``sym_ready`` is low, the feedback unit still reads ``B`` in ``fb0`` to ``fb3`` and ``v`` in the response
+       buffer when the next slot's detection would overwrite them.
+     - High
+     - Explicit release. The scheduler starts the next slot only after the feedback unit has released the response
+       buffer, and the lane array waits on ``fb_free`` before its first operation on ``fb0`` to ``fb3``.
+     - Scheduler unit test (feedback unit stopped by the symbol port), bench run ``backpressure``.
+   * - C2
+     - Scan chains that cross between the two clock trees keep only 50 ps of hold margin when the tester skews the two
+       clock pins.
+     - Medium
+     - A retiming flip-flop on the inverted launching clock at each crossing, stated in the specification, section
+       Clocks, resets and modes. Not built yet.
+     - Scan shift simulation with skewed clocks, not written yet.
+   * - C3
+     - A committed set is not tied to a slot, so it can apply to a slot whose build or decisions began with another
+       set.
+     - High
+     - ``FIRST_SLOT`` names the first slot of the set, which is copied into each slot at its accepted header and kept
+       to its trailer.
+     - Bench run ``setups``, scheduler unit test (set-up committed for a later slot).
+   * - C4
+     - After a core reset, samples cannot be matched to estimate sets, so a slot can be detected with another slot's
+       responses.
+     - High
+     - Slot numbers on ``smp_slot`` and in the header sent with ``est_first``. A header is accepted only for a stored
+       slot of the same number.
+     - Scheduler unit test (core resets at estimate words 1 to 288), bench runs ``resets`` and ``set_resets``.
+   * - C5
+     - An APB reset during a set-up transfer lets the core load a cleared or mixed set.
+     - High
+     - Transfer registers without reset, written only by an accepted ``COMMIT``. The core loads them only on the
+       synchronized request's rising edge.
+     - APB register unit test (each reset in each core cycle of a transfer), bench runs ``transfer`` and ``resets``.
+   * - S1
+     - The builder rewrites the response buffer while the slot before is still detected or decided, either at once
+       when slots come back to back or after a long ``sym_ready`` stall.
+     - High
+     - A header is accepted only when the response buffer is free, from the slot before's trailer on, and is held
+       with ``est_ready`` low until then.
+     - Scheduler unit test (no response writes while the feedback unit reads), bench run ``backpressure``.
+   * - S2
+     - A slot whose set ends early, runs long or never comes keeps its sample buffer, and every later slot is dropped.
+     - High
+     - Slots are detected in the order they started. A bad set drops its slot (trailer status 0x12). A slot still
+       waiting is dropped when a later header is accepted or a later ``smp_first`` needs its buffer.
+     - Scheduler unit test (bad sets, older slot without its set), bench run ``drops``.
+   * - S3
+     - Codes 17 to 25 dB below the strongest clip ``H`` without a floor flag and corrupt the other codes.
+     - High
+     - Open. The diagonal is to take ``sqrt(max(p, FLOOR))`` with ``FLOOR`` at least 257, now being changed in the
+       model and the engine, and the quality tables are to be rerun.
+     - Model quality tables and bench case ``pivots`` after the change.
+   * - S4
+     - The cycle estimate misses 30,000 because ``copy_ht``'s port cycles and the feedback unit's block period were
+       undercounted.
+     - Medium
+     - Open. The bench's workload run measures 30,600 cycles. Field 2's decisions are to overlap its output job.
+     - Bench run ``workload`` (``FIGURE slot_cycles``).
+   * - S5
+     - Trailers of dropped slots have no order, storage or content rule, and headless words after a core reset have
+       no slot number.
+     - Medium
+     - A slot order of 8 places sets the detection and trailer order. A slot dropped without a place is only counted.
+       A headless run is one drop with one trailer, numbered from its first word's ``smp_slot``.
+     - Scheduler unit test (burst of truncated slots), bench run ``drops``.
+   * - S6
+     - An APB reset during ``COMMIT`` hands the core a cleared set.
+     - Medium
+     - As C5.
+     - As C5.
+   * - S7
+     - An ``est_ready`` that holds a header in its own cycle does not fit the port budget.
+     - Medium
+     - ``est_ready`` is registered. The header is taken into the builder's input register and judged there, with
+       ``est_ready`` low until the decision.
+     - Response builder unit test (``est_ready`` low while a header waits), bench runs.
+   * - S8
+     - The feedback unit and the lane array share the response buffer with no arbitration rule.
+     - Medium
+     - The lane array has priority, and the feedback unit requests ``v`` words ahead and holds up to three.
+     - Bench runs ``workload`` and ``backpressure`` (exact output).
+   * - S9
+     - ``apb_pready`` registered from ``apb_psel`` alone gives no wait state.
+     - Low
+     - ``apb_pready`` comes from the access state, low in the first access cycle and high in the second.
+     - APB register unit test (one wait state), bench run ``apb``.
+   * - S10
+     - The reciprocal square root is 1.0 from the exact step at powers of four, not within 0.8.
+     - Low
+     - Open in the text. The RTL and the model clamp ``m`` at 2047, and the Detection section is to say within 1.0.
+     - ``jd_rsqrt`` unit test against the model for every ``p``.
+   * - S11
+     - The memory map frees ``fb0`` to ``fb3`` at ``feedback``, but ``taps`` and ``whiten`` still use them.
+     - Low
+     - The lane array uses them up to ``whiten`` and takes them only after the feedback unit's release. The sentence
+       in the memory map is still to be corrected.
+     - Bench runs, with the scheduler's assertion on lane starts.
+   * - S12
+     - The minimum reset length does not follow from its cycles.
+     - Low
+     - One length per reset in mode ``func``, the longer of its two cycle counts, which do not add.
+     - Bench runs ``resets`` and ``transfer`` at those lengths, APB register unit test.
+   * - S13
+     - ``z`` has about 10% headroom in all-16QAM slots and clips in a few.
+     - Low
+     - Open. The Detection section is to state the margin or aim ``norm`` at 2^13 to 2^13.5.
+     - Model clip count over the quality runs, not run yet.

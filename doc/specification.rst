@@ -22,14 +22,20 @@ block, and the system matrix of a field is block tridiagonal with equal blocks.
 
 For slot ``s`` the work runs in this order.
 
-1. The sample writer stores slot ``s`` in one sample buffer while the lane array reads slot ``s-1`` from the other.
-2. The response builder takes slot ``s``'s estimate set, builds the combined response of every code and antenna, and
-   stores them in the response buffer. It hands the set's midamble values to the sample writer, which stores them in
-   the spare words of the slot's sample buffer.
-3. Once samples, responses and a set-up are complete for the slot, the lane array is free and the feedback unit has
-   released the memories that the next jobs write, the scheduler starts the lane array's job program.
+1. The sample writer stores slot ``s`` in a free sample buffer while the lane array reads slot ``s-1`` from the
+   other.
+2. Once slot ``s-1`` has left the feedback unit, the response builder takes slot ``s``'s estimate set with a copy of
+   the set-up, builds the combined response of every code and antenna, and stores them in the response buffer. It
+   hands the set's midamble values to the sample writer, which stores them in the spare words of the slot's sample
+   buffer.
+3. Once the slot's samples are complete and its responses built, and every slot that started before it has left, the
+   scheduler starts the lane array's job program. Slots are therefore detected in the order in which they started.
 4. The feedback unit decides each field as soon as its feedforward outputs are complete, and sends soft symbols and a
-   trailer word to the symbol port.
+   trailer word to the symbol port. The sample buffer is free again when the job program ends, and the response
+   buffer when the trailer has entered the symbol buffer.
+
+A slot that cannot be completed is dropped and still gets a trailer, in its place in the order. The interface document
+gives the drop rules and what is seen at the ports.
 
 Interface
 ---------
@@ -152,11 +158,12 @@ four bits are zero and a later ``x[15:4]`` is exact. Options then apply in this 
 * ``norm``: with format ``self``, every lane takes part in the maximum of the real part of the accumulators, and at the
   end of the operation ``NSH = max(1, bitlength(maximum) - 14)``.
 
-The results go to the destination in pair layout: lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word
-at the same address in bank ``Y``, at ``base + d_blk*b + d_row*r + g``. With ``gsplit``, groups 1 and 3 use a second
-pair of banks and every group uses ``g/2`` in place of ``g``. A second destination can take the same row in row-major
-layout in one bank, at words ``base + d_blk*b + d_row*r + 2g`` and ``+ 1``. Every address is taken modulo the bank
-size.
+An operation writes its results to a destination in pair layout, to one in row-major layout, or to both. In pair
+layout, lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word at the same address in bank ``Y``, at
+``base + d_blk*b + d_row*r + g``. With ``gsplit``, groups 1 and 3 use a second pair of banks and every group uses
+``g/2`` in place of ``g``. In row-major layout the row goes to one bank, at words ``base + d_blk*b + d_row*r + 2g`` and
+``+ 1``. Every address is taken modulo the bank size. The filter and output operations, for example, write ``z`` and
+``v`` in row-major layout only.
 
 With ``drain`` set, the last term of each segment whose range ends at ``r`` waits until every write of the operation's
 earlier rows has reached its bank. That term reads row ``r-1`` of the operation's own output, and the earlier rows
@@ -180,6 +187,8 @@ A 16-column matrix ``M`` in pair layout at ``(X, Y, base)`` keeps ``M[r][4g], M[
 of bank ``X`` and ``M[r][4g+2], M[r][4g+3]`` in the same word of bank ``Y``. In row-major layout at ``(Z, base)`` it keeps
 ``M[r][2q], M[r][2q+1]`` in word ``base + 8r + q``, so ``M[r][c]`` is value ``2*base + 16r + c``.
 
+.. include:: detection.rst
+
 Feedback unit
 -------------
 
@@ -199,7 +208,11 @@ cycle: word ``BBASE + 2k + h`` of feedback bank ``fb_m`` holds ``B[k][8h + 2m]``
 
 The loop from a decision register to the next decision that depends on it takes at most five cycles.
 
-.. include:: detection.rst
+The feedback unit starts a slot when ``output1`` has ended and holds ``fb0`` to ``fb3`` and the response buffer until
+it has pushed the slot's trailer. The lane array uses ``fb0`` to ``fb3`` from ``corr0`` up to ``whiten``, and before
+the first of these operations it waits until the feedback unit has released them. On the response buffer the lane
+array has priority in every cycle, and the feedback unit requests ``v`` words ahead of its decisions and holds up to
+three of them. When the symbol buffer has no room for a word, the feedback unit admits no further symbol until it has.
 
 Clocks, resets and modes
 ------------------------
@@ -233,31 +246,46 @@ several nanoseconds of skew on the tester, where the block's own hold repair ass
 
 Each domain has an asynchronous active-low reset. It asserts at once and releases through the two-flop
 ``jd_reset_sync``, which ``test_mode`` bypasses. A reset of one domain leaves the other domain running, returns the
-handshakes between them to idle, and stops its own ports from accepting transfers.
+handshakes between them to idle, and keeps its own ports from accepting transfers until its synchronizer has released
+it. The set-up transfer and the status transfer each cross with a request and an acknowledge, each through a two-flop
+``jd_sync``, and the data of each waits in registers without reset that change only while the handshake is idle.
 
-* A core reset aborts the slot in progress without a trailer, empties both sample buffers, discards estimate words up
-  to the next header and drops the current and pending set-up. The core then drops every slot, with ``STATUS`` bit 2,
-  until a set is committed again. ``est_ready`` and ``sym_valid`` are low while the core is in reset and for the
-  synchronizer's two cycles after it.
-* An APB reset returns every register to its reset value and aborts a set-up transfer in flight. The core then keeps
-  its previous set, or has already taken the complete new one, never a cleared or mixed set. Detection goes on.
+* A core reset aborts every slot that the core holds, with no trailer and no drop count: the slot being written, slots
+  waiting for their sets, the slot being built, the slot in the lane array or the feedback unit, the trailers in the
+  slot order and the words in the symbol buffer. It empties both sample buffers, discards estimate words up to the
+  next header and drops the current and the pending set. A set whose request is still up when the core leaves reset
+  is loaded then. Until a set is loaded, every slot whose header is judged is dropped with ``STATUS`` bit 2. Events
+  not yet sent to the register file are lost, and a status transfer in flight is merged whole or not at all.
+* An APB reset returns every register to its reset value and aborts a set-up transfer in flight. The transfer
+  registers have no reset and change only when a ``COMMIT`` is accepted, and the core loads them only on the rising
+  edge of its synchronized request. The core therefore keeps its previous sets or has already loaded the whole new
+  one, never a cleared or mixed set. Detection goes on, and events raised during the reset reach the registers after
+  it.
 
-A reset must stay low for at least the minimum length below, so that the other domain's synchronizers see the
-handshake return to idle.
+The interface document gives the effect on each register and the first cycles at each port after a release.
+
+A reset must stay low for at least the minimum length below, so that the synchronizers in the other domain see the
+handshakes return to idle. Each condition counts cycles of one clock, and the two conditions do not add. The reset
+must last the longer of the two, which in mode ``func`` is the length given. When both resets are applied together,
+each meets its own length, and they may be released in either order.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
+     - Mode ``func``
    * - ``core_rst_n``
-     - 12 cycles of ``core_clk`` and at least 4 cycles of ``apb_clk`` (105 ns in mode ``func``)
+     - 12 cycles of ``core_clk`` and 4 cycles of ``apb_clk``
+     - 104.4 ns
    * - ``apb_rst_n``
-     - 3 cycles of ``apb_clk`` and at least 9 cycles of ``core_clk`` (75 ns in mode ``func``)
+     - 9 cycles of ``core_clk`` and 3 cycles of ``apb_clk``
+     - 78.3 ns
 
 The core reset is the longer one because the APB side's status synchronizer and acknowledge take four ``apb_clk``
 cycles to drain. A shorter core reset lets the core take a stale acknowledge for its first status transfer after the
-reset, and the events of that transfer are lost.
+reset, and the events of that transfer are lost. The APB reset lasts long enough for the core side of both handshakes
+to return to idle before the register file runs again.
 
 Floorplan
 ---------
@@ -306,16 +334,28 @@ nothing it needs. Leaves of the tree drive at most eight sinks, the kit's fanout
 Sizes and margins
 -----------------
 
-A pipeline stage has about 7.15 ns of slow-corner logic. The period of 8.70 ns loses the setup uncertainty of 0.26 ns,
-the scan flip-flop's clock-to-output and setup time (about 0.36 ns together) and a tenth of the tree delay after the
-launch and capture branches split, which the 5% derate leaves as skew. The remaining path is derated by 5%, and the
-launching flip-flop's own 0.38 ns is taken off: (8.70 - 0.26 - 0.36 - 0.1 x tree) / 1.05 - 0.38.
+The budgets below use the scan flip-flop ``sg13g2_sdfrbpq_1``. The kit's slow Liberty (1.08 V, 125 C) gives it a
+clock-to-output delay of about 0.42 ns (0.1 ns clock slew, 20 fF load) and a setup time of about 0.37 ns (0.2 ns data
+slew), and both change by about 0.05 ns over the slews and loads that placement gives.
 
-The symbol port's ``sym_ready`` arrives 5.65 ns after the clock, so about 3.05 ns remain inside the block. It drives only
-the output registers' load enable through a short buffer tree and a 2:1 mux, and a registered copy feeds the fill
-level. The APB inputs and outputs have 12.5 ns each, so a path from an input to an output would need 25.75 ns with the
-uncertainty, more than the 25 ns period, and ``apb_pready`` is registered from ``apb_psel``.
+A pipeline stage has about 7.15 ns of slow-corner logic. The period of 8.70 ns loses the setup uncertainty of 0.26 ns,
+the setup time, and a tenth of the tree delay after the launch and capture branches split, which the 5% derate leaves as
+skew. The rest is derated by 5% and also carries the launching flip-flop's clock-to-output delay, so the logic may take
+(8.70 - 0.26 - 0.37 - 0.1 x tree) / 1.05 - 0.42, which is 7.17 ns for 1 ns of tree after the split.
+
+The port delays count from the mean clock arrival at the block's registers, so the clock insertion delay cancels and
+only a port register's offset from that mean counts against its path. ``sym_ready`` arrives 5.65 ns after the clock,
+which leaves 8.70 - 5.65 - 0.26 - 0.37 = 2.42 ns, or 2.30 ns of delay before the 5% derate, for the pin wire, a short buffer tree
+and the 2:1 mux in front of the 34 output registers. A registered copy of ``sym_ready`` feeds everything else. The
+symbol outputs leave 8.70 - 5.65 - 0.26 = 2.79 ns, of which 2.24 ns remain for the wire to the east pins after the
+derate and the clock-to-output delay, so the output registers stand next to the pins. ``est_ready`` is registered and
+has 8.70 - 3.9 - 0.26 = 4.54 ns. The APB inputs and outputs have 12.5 ns each, so a path from an input to an output
+would need 25.75 ns with the uncertainty, more than the 25 ns period. No APB output therefore depends on an APB input
+in the same cycle, and every access takes the one wait state given in the interface document.
 
 A full-load slot takes the job program's cycles (section Cycle budget) plus the feedback unit's last field (22 blocks of
-32 cycles) and the scheduler's start-up. The goal is 30,000 cycles at four lanes. A slot of 675 us is 77,600 cycles, so
+32 cycles) and the scheduler's start-up. The goal is 30,000 cycles at four lanes, counted from the slot's last input
+word to its last soft symbol, as the testbench's workload run measures it. The design review keeps the measured figure
+(row S4). A slot holds the response buffer from its header to its trailer, that is for its build (interface document,
+section Estimate port) and its detection and decisions. This is far less than a slot of 675 us, or 77,600 cycles, so
 contiguous slots never back up.
