@@ -3,7 +3,8 @@ Detection
 
 This section defines what the lane array computes, in which number formats, in which order and in which memory. The
 reference model in ``model/`` implements it bit for bit, and its listing of the job program
-(``python3 model/jd_program.py``) is the table that the RTL transcribes.
+(``python3 model/jd_program.py``) is the table that the RTL transcribes. ``python3 model/make_job_table.py`` generates
+the RTL's job table from the model's program, and with ``--check`` it fails when the table is out of date.
 
 Algorithm
 ~~~~~~~~~
@@ -41,7 +42,8 @@ knowing that the virtual block is empty. The quality tables below show both form
 The midamble's contribution to chips 352 to 366 (field 1, block 21) and 496 to 510 (field 2, block 0 and the lead-in)
 is subtracted through ``Q``, with the values from the estimate set. Masked codes get zero responses from the builder,
 so their rows and columns of ``R0`` and ``R1`` vanish, and correlation writes ``ONE`` on their diagonal. A pivot below
-``FLOOR`` is replaced by ``FLOOR`` and flags its code in ``PIVOT_CODES``.
+``FLOOR`` is replaced by ``FLOOR``, both in ``INV`` and on the diagonal of ``G``, and flags its code in ``PIVOT_CODES``.
+The floor then acts as a regularization of that code (section Number formats).
 
 Step count and quality
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -215,7 +217,8 @@ steps, for ``p`` from 1 to 32767:
 
     m = min(2047, (y1 + 1) >> 1)
 
-``INV = (m, e)`` stands for ``m * 2^-(11+e)``, within 0.8 of a step of ``m``. The table has 96 entries from 4064 down to
+``INV = (m, e)`` stands for ``m * 2^-(11+e)``, within 1.0 of a step of ``m``. The error stays below 0.8 except at the
+powers of four, where ``m`` is clamped at 2047 and the exact value is 2048. The table has 96 entries from 4064 down to
 2052.
 
 .. list-table:: Stored quantities (norm domain: ``R0`` as stored, largest diagonal in 2^13 to 2^14)
@@ -254,9 +257,24 @@ steps, for ``p`` from 1 to 32767:
 
 Here ``x12`` stands for ``x[15:4]``. The shifts follow from two conditions. The two segments of ``filter`` add in one
 accumulator, which ties the shift of ``whiten`` to that of ``filter``, and ``v`` must come out at ``VONE`` per symbol
-unit. ``NSH`` enters ``corr0``, ``corr1`` and ``taps`` only. ``H`` saturates where an entry of ``G^-1`` exceeds
-``1/16`` in the norm domain, which happens for codes more than about 16 dB below the strongest. Such codes lose
-accuracy, and codes near the floor are flagged.
+unit. ``NSH`` enters ``corr0``, ``corr1`` and ``taps`` only.
+
+``H`` would saturate where an entry of ``G^-1`` exceeds ``1/16`` in the norm domain. The diagonal entry of a code is
+``2^19 / sqrt(p)``, which stays within 12 significant bits (``2047 * 16``) only for ``p`` of 257 and above, about
+16.5 dB below a largest diagonal of 2^13.5. ``FLOOR`` is therefore 257. A code whose pivot is below it is flagged and
+gets ``sqrt(FLOOR)`` on its diagonal of ``G``, as if its pivot were ``FLOOR``. This shrinks the code's own output
+instead of letting a clipped ``H`` leak the stronger codes into it. The review's example has code 1 20 dB below code
+0 with a correlation of 0.3, ``NOISE`` 16 and no noise. Over three random channels, a fit of the model's ``v1`` to the
+symbols gives 0.27 to 0.53 times ``d1`` and 0.48 to 0.73 times ``-d0`` with ``FLOOR`` 32, unflagged, and 17 to 36 of
+code 1's 88 components decided wrong. With ``FLOOR`` 257 code 1 is flagged, ``v1`` holds 0.29 to 0.54 times ``d1`` and
+at most 0.07 of ``d0``, and no decision is wrong. The soft values of a floored code are scaled down, but they no longer
+carry the other codes.
+
+``z`` is about ``G d`` and so grows with the square root of the largest diagonal, which ``norm`` places anywhere in
+2^13 to 2^14. In 90 random full-load slots at 24 sample steps rms (30 each with every code 16QAM, mixed and every code
+QPSK, on two-user multipath and exponential channels, ``NOISE`` 16 and 2 steps of noise rms), the largest ``|z12|`` was
+1,495 of 2,047, which is 2.7 dB of headroom, and no value of ``z`` saturated. The 3 dB range of the diagonal uses most
+of that headroom, so a slot whose diagonal lies near 2^14 with 16QAM on its strongest codes can still clip ``z``.
 
 .. list-table:: Constants
    :header-rows: 1
@@ -268,8 +286,8 @@ accuracy, and codes near the floor are flagged.
      - 8192
      - Unit diagonal of a masked code in ``R0``, and the ``ident`` start value before the shift
    * - ``FLOOR``
-     - 32
-     - Smallest pivot, in units of ``R0``
+     - 257
+     - Smallest pivot, in units of ``R0``, and the smallest for which the diagonal of ``H`` fits in 12 bits
    * - ``NSH``
      - ``max(1, bitlength(max) - 14)``
      - ``max`` is the largest diagonal of ``A^H A`` in product units, found by ``norm``
@@ -290,8 +308,8 @@ accuracy, and codes near the floor are flagged.
      - 2
      - Largest change of ``m`` that counts as converged
    * - ``VBASE_0``, ``VBASE_1``
-     - 0, 176
-     - Words of ``v`` in the response bank for fields 1 and 2
+     - 0, 0
+     - First words of ``v``, for field 1 in the response bank and for field 2 in ``gen0``
    * - ``BBASE``
      - 0
      - First word of ``B`` in each feedback bank
@@ -395,14 +413,21 @@ read of a word that nothing has written in this slot, and on a read of a word th
      - 0-183
      - lead, filter
      - filter, output
-   * - v_0, v_1
+   * - v_0
      - rsp
-     - 0-175, 176-351
-     - output
+     - 0-175
+     - output1
+     - feedback unit
+   * - v_1
+     - gen0
+     - 0-175
+     - output2
      - feedback unit
 
 Regions that share words are used at different times. The lane array touches ``fb0`` to ``fb3`` only up to the
-``feedback`` operation, so that the feedback unit can read ``B`` while the lanes filter field 2.
+``whiten`` operation, so that the feedback unit can read ``B`` while the lanes filter field 2. ``v_1`` takes the words
+of ``q_y`` once ``filter2`` has ended. In this way the feedback unit reads ``v`` of field 2 from a bank that
+``output2`` only writes, while ``output2`` reads ``HT`` from the response bank in every term.
 
 Job program
 ~~~~~~~~~~~
@@ -489,10 +514,10 @@ has no downdate segment. Terms are counted per row and group.
      - samples and ``conj Q``; ``- z_{n-1}`` and ``conj P``; midamble in block 21 (field 1) or 0 (field 2)
      - ``z_n``
    * - ``output1``, ``output2``
-     - 22 blocks x 1, all
+     - 22 blocks x 1, all, ``output2`` reversed
      - ``4g`` to 15
      - ``z_n``, ``HT`` pair
-     - ``v_n`` in the response bank
+     - ``v_n`` in the response bank (field 1) or ``gen0`` (field 2)
 
 The engine rules (section Lane array engine) give every field of these operations, and the model's listing gives the
 exact bases and strides.
@@ -503,8 +528,9 @@ Cycle budget
 The model counts one cycle per term and per ``mem`` start, and assumes these latencies. A write reaches its bank 8
 cycles after the last term of its row and group, 11 with ``scale``. A ``pivot`` holds the lanes for 12 cycles and adds
 6 to the write. Each operation starts once the writes of the one before have landed, and a write that meets a read of
-the same bank takes the cycle. The feedback unit adds 2 cycles per active code and block for field 2 after
-``output2``, and the scheduler about 16 cycles in all.
+the same bank takes the cycle. The feedback unit starts a block of field 2 about 5 cycles after ``output2`` has
+written it and takes 33 cycles a block, and its last symbol leaves about 12 cycles after the end of block 0.
+The scheduler adds about 16 cycles in all.
 
 .. list-table:: Full-load slot (16 codes, two steps)
    :header-rows: 1
@@ -524,17 +550,19 @@ the same bank takes the cycle. The feedback unit adds 2 cycles per active code a
    * - ``lead1``, ``filter1``, ``output1``
      - 141, 7,005, 1,065
    * - ``lead2``, ``filter2``, ``output2``
-     - 269, 7,005, 1,065
+     - 269, 7,005, 893
    * - Program
-     - 29,317
+     - 29,145
    * - Estimated ``bench_slot_cycles``
-     - 30,037
+     - 29,198
 
-The estimate sits 37 cycles over the 30,000-cycle goal, and every further Schur step costs about 1,800 cycles. The
-filtering of the two fields takes 16,550 cycles, of which about 370 are writes of ``v`` that meet reads of ``HT`` in the
-response bank. Two changes would give room. If the feedback unit read ``v_n`` as soon as ``output2`` has written it,
-with ``output2`` run from block 21 down to 0, about 680 cycles would leave the critical path. Holding the pivot group's
-results in the lanes while the next group starts would save about 190 cycles a step.
+The estimate leaves about 800 cycles below the 30,000-cycle goal, and every further Schur step costs about 1,800
+cycles. The decisions of field 2 overlap ``output2``. A block of ``output2`` takes about 40 cycles against the feedback
+unit's 33, so only the decisions of block 0 follow the program. ``output2`` writes ``v`` to ``gen0``, which it does not
+read, so its writes cost no issue cycles, while 172 writes of ``output1`` meet reads of ``HT`` in the response bank.
+The engine takes about 480 cycles more than the model, mostly in the copy operations and in the rows that wait for
+``scale``. Holding the pivot group's results in the lanes while the next group starts would save about 190 cycles a
+step.
 
 Reference model and test vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,9 +30,9 @@ For slot ``s`` the work runs in this order.
    buffer.
 3. Once the slot's samples are complete and its responses built, and every slot that started before it has left, the
    scheduler starts the lane array's job program. Slots are therefore detected in the order in which they started.
-4. The feedback unit decides each field as soon as its feedforward outputs are complete, and sends soft symbols and a
-   trailer word to the symbol port. The sample buffer is free again when the job program ends, and the response
-   buffer when the trailer has entered the symbol buffer.
+4. The feedback unit decides field 1 once its feedforward outputs are complete and each block of field 2 as soon as
+   the lane array has written it, and sends soft symbols and a trailer word to the symbol port. The sample buffer is
+   free again when the job program ends, and the response buffer when the trailer has entered the symbol buffer.
 
 A slot that cannot be completed is dropped and still gets a trailer, in its place in the order. The interface document
 gives the drop rules and what is seen at the ports.
@@ -120,9 +120,9 @@ Operations
 
 A MAC operation produces an output matrix row by row. Row ``r`` has up to four groups ``g``, and lane ``l`` of group
 ``g`` produces column ``j = 4g + l``. The loops are, outermost first: block ``b`` (0 to ``nblk-1``), row index ``o`` (0
-to ``rows-1``, with ``r = o`` or ``r = rows-1-o`` when reversed), group ``g`` (those selected by ``gsel``), segment, and
-term ``t``. ``gsel`` is one of ``all`` (0 to 3), ``upper`` (``g >= r/4``), ``lower`` (``g <= r/4``) or ``diag``
-(``g = r/4``).
+to ``rows-1``, with ``r = o``), group ``g`` (those selected by ``gsel``), segment, and term ``t``. A reversed operation
+runs its blocks from ``nblk-1`` down to 0 and its rows with ``r = rows-1-o``. ``gsel`` is one of ``all`` (0 to 3),
+``upper`` (``g >= r/4``), ``lower`` (``g <= r/4``) or ``diag`` (``g = r/4``).
 
 Each of up to three segments has its own term range and operands. Its terms run from ``t_lo`` to ``t_hi - 1``, where
 ``t_lo`` is 0, ``r+1`` or ``4g`` and ``t_hi`` is a constant ``n``, ``r`` or ``4g+4``. An empty range gives no term. A
@@ -152,8 +152,9 @@ four bits are zero and a later ``x[15:4]`` is exact. Options then apply in this 
   ``r12``), to the reciprocal square root unit. The unit returns ``INV[r] = (m, e)`` for ``max(p, FLOOR)`` and flags code
   ``r`` if ``p < FLOOR``. The lanes keep their accumulators until ``INV[r]`` is ready.
 * ``scale``: every lane forms ``w = sat12(round(acc >> (e + 4)))`` from its accumulator for each component, then
-  ``sat12(round((w * m) >> 10)) * 16``, with ``m`` and ``e`` from ``INV[r]``. An operation without ``pivot`` uses the
-  ``INV`` values of the last ``pivot`` operation.
+  ``sat12(round((w * m) >> 10)) * 16``, with ``m`` and ``e`` from ``INV[r]``. In the group of a ``pivot``, the lane
+  whose column equals ``r`` takes ``max(acc, FLOOR << sh)`` for its real part, so that the diagonal of the result is
+  ``sqrt(max(p, FLOOR))``. An operation without ``pivot`` uses the ``INV`` values of the last ``pivot`` operation.
 * ``lzero``: lanes whose column is below ``r`` give zero.
 * ``norm``: with format ``self``, every lane takes part in the maximum of the real part of the accumulators, and at the
   end of the operation ``NSH = max(1, bitlength(maximum) - 14)``.
@@ -203,16 +204,22 @@ component ``x`` to +1 when ``x >= 0`` (QPSK). For 16QAM it gives +3 for ``x >= 2
 ``-2048 <= x < 0`` and -3 for ``x < -2048``. The soft output is ``y / 8`` per component, rounded toward minus infinity and
 saturated to 11 bits.
 
-``v_n[k]`` of field ``f`` is value ``2*VBASE_f + 16n + k`` of the response bank. Row ``k`` of ``B`` is read eight taps a
-cycle: word ``BBASE + 2k + h`` of feedback bank ``fb_m`` holds ``B[k][8h + 2m]`` and ``B[k][8h + 2m + 1]``.
+``v_n[k]`` of field ``f`` is value ``2*VBASE_f + 16n + k`` of the response bank for field 1 and of ``gen0`` for field
+2. Row ``k`` of ``B`` is read eight taps a cycle: word ``BBASE + 2k + h`` of feedback bank ``fb_m`` holds
+``B[k][8h + 2m]`` and ``B[k][8h + 2m + 1]``. Each block takes 33 cycles, two for each of the 16 codes and one between
+blocks, whatever the code mask.
 
 The loop from a decision register to the next decision that depends on it takes at most five cycles.
 
-The feedback unit starts a slot when ``output1`` has ended and holds ``fb0`` to ``fb3`` and the response buffer until
-it has pushed the slot's trailer. The lane array uses ``fb0`` to ``fb3`` from ``corr0`` up to ``whiten``, and before
-the first of these operations it waits until the feedback unit has released them. On the response buffer the lane
-array has priority in every cycle, and the feedback unit requests ``v`` words ahead of its decisions and holds up to
-three of them. When the symbol buffer has no room for a word, the feedback unit admits no further symbol until it has.
+The feedback unit starts a slot when ``output1`` has ended and holds ``fb0`` to ``fb3``, the response buffer and
+``gen0`` until it has pushed the slot's trailer. The lane array uses ``fb0`` to ``fb3`` from ``corr0`` up to
+``whiten``, and before the first of these operations it waits until the feedback unit has released them. ``output2``
+writes its blocks from 21 down to 0 and marks each block with a pulse that leaves together with the write request of
+the block's last word. The feedback unit reads block ``n`` of field 2 only after ``22 - n`` such marks. On the response
+buffer and on ``gen0`` the lane array has priority in every cycle, and the feedback unit requests ``v`` words ahead of
+its decisions and holds up to three of them. During ``output2`` the lane array writes ``gen0`` in 8 of about 40 cycles
+a block and never reads it, so the decisions keep pace with the output job. When the symbol buffer has no room for a
+word, the feedback unit admits no further symbol until it has.
 
 Clocks, resets and modes
 ------------------------
@@ -353,9 +360,9 @@ has 8.70 - 3.9 - 0.26 = 4.54 ns. The APB inputs and outputs have 12.5 ns each, s
 would need 25.75 ns with the uncertainty, more than the 25 ns period. No APB output therefore depends on an APB input
 in the same cycle, and every access takes the one wait state given in the interface document.
 
-A full-load slot takes the job program's cycles (section Cycle budget) plus the feedback unit's last field (22 blocks of
-32 cycles) and the scheduler's start-up. The goal is 30,000 cycles at four lanes, counted from the slot's last input
-word to its last soft symbol, as the testbench's workload run measures it. The design review keeps the measured figure
-(row S4). A slot holds the response buffer from its header to its trailer, that is for its build (interface document,
-section Estimate port) and its detection and decisions. This is far less than a slot of 675 us, or 77,600 cycles, so
-contiguous slots never back up.
+A full-load slot takes the job program's cycles (section Cycle budget) plus the feedback unit's last block of field 2
+(about 50 cycles after ``output2`` ends) and the scheduler's start-up. The goal is 30,000 cycles at four lanes, counted
+from the slot's last input word to its last soft symbol, as the testbench's workload run measures it. The design
+review keeps the measured figure (row S4). A slot holds the response buffer from its header to its trailer, that is
+for its build (interface document, section Estimate port) and its detection and decisions. This is far less than a
+slot of 675 us, or 77,600 cycles, so contiguous slots never back up.

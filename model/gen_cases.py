@@ -21,6 +21,8 @@ SCRAMBLE = 0x1B2D4E87
 REG_CODE_MASK, REG_MOD_MASK, REG_NOISE, REG_SCRAMBLE, REG_FIRST_SLOT, REG_COMMIT = 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018
 START_LATENCY = 4
 FEEDBACK_LATENCY = 12
+FEEDBACK_BLOCK = 33
+V_LATENCY = 5
 
 
 def random_channel(rng, decay):
@@ -42,9 +44,15 @@ def setup_lines(setup):
 
 
 def bench_cycles(engine, code_mask):
-    """Estimate from the last input word to the last soft symbol of a slot."""
-    active = bin(code_mask).count("1")
-    return START_LATENCY + sum(engine.cycles.values()) + 22 * 2 * active + FEEDBACK_LATENCY
+    """Estimate from the last input word to the last soft symbol of a slot.
+
+    The feedback unit decides field 2 block by block as output2 lands each block, 21 first."""
+    program = sum(engine.cycles.values())
+    output_start = program - engine.cycles["output2"]
+    decided = 0
+    for n in reversed(range(22)):
+        decided = max(decided, output_start + engine.block_ready["output2"][n] + V_LATENCY) + FEEDBACK_BLOCK
+    return START_LATENCY + max(program, decided + FEEDBACK_LATENCY)
 
 
 def decision_errors(words, symbols, mod_mask):

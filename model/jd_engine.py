@@ -142,6 +142,7 @@ class Engine:
         self.pivot_codes = 0
         self.steps = 0
         self.cycles = {}
+        self.block_ready = {}
         self.trace = None
 
     # Operand fetch
@@ -216,7 +217,8 @@ class Engine:
         shift = op.shift + op.nsh * self.nsh
         timing = _Timing(op)
         norm_max = 0
-        for b in range(op.nblk):
+        for order in range(op.nblk):
+            b = op.nblk - 1 - order if op.reverse else order
             for o in range(op.rows):
                 r = op.rows - 1 - o if op.reverse else o
                 for g in self._groups(op, r):
@@ -300,7 +302,11 @@ class Engine:
                         m, e = self.inv[r]
                         for l in range(LANES):
                             for c in range(2):
-                                w = sat12(round_shift(acc[l][c], e + 4))
+                                value = acc[l][c]
+                                # The diagonal takes the floored pivot too, so G[r][r] is sqrt(max(p, FLOOR))
+                                if pivoted and c == 0 and columns[l] == r:
+                                    value = max(value, prog.FLOOR << shift)
+                                w = sat12(round_shift(value, e + 4))
                                 out[l][c] = round12(w * m, prog.SCALE_SHIFT)
                     if "lzero" in opts:
                         for l, j in enumerate(columns):
@@ -327,11 +333,12 @@ class Engine:
                         writes.append((rd.region.bank,))
                     if self.trace is not None:
                         self.trace.append((name, b, r, g, [tuple(v) for v in out]))
-                    timing.group(read_banks, writes, pivoted, "scale" in opts, (b, o))
+                    timing.group(read_banks, writes, pivoted, "scale" in opts, (order, o), b)
         if "norm" in op.options:
             self.nsh = max(1, norm_max.bit_length() - prog.NSH_BITS)
         SATURATIONS.pop(name, None)
         self.cycles[name] = timing.finish()
+        self.block_ready[name] = dict(timing.block_ready)
         return self.cycles[name]
 
 
@@ -342,9 +349,10 @@ class _Timing:
         self.cycle = OP_START
         self.pending = []
         self.landed = {}
+        self.block_ready = {}
         self.last_write = 0
 
-    def group(self, read_banks, writes, pivoted, scaled, row):
+    def group(self, read_banks, writes, pivoted, scaled, row, block):
         for banks in read_banks:
             if banks == "drain":
                 earlier = [ready for key, ready in self.landed.items() if key < row]
@@ -360,6 +368,7 @@ class _Timing:
             self.pending.append((ready, banks))
             ready += 1
         self.landed[row] = max(self.landed.get(row, 0), ready)
+        self.block_ready[block] = max(self.block_ready.get(block, 0), ready)
         self.last_write = max(self.last_write, ready)
 
     def _issue(self, banks):

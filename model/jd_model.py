@@ -110,7 +110,7 @@ def feedback_field(memory, field, code_mask, mod_mask):
             if not (code_mask >> k) & 1:
                 continue
             index = 2 * prog.VBASE[field] + 16 * n + k
-            v = unpack_word(memory.read(prog.RSP, index >> 1, "feedback v"))[index & 1]
+            v = unpack_word(memory.read(prog.VBANK[field], index >> 1, "feedback v"))[index & 1]
             sum_re = sum_im = 0
             for j in range(16):
                 br, bi = taps[k][j]

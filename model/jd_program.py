@@ -10,7 +10,8 @@ BANK_WORDS = {SMP: 512, RSP: 512, GEN0: 256, GEN1: 256, FFT: 512, FB0: 256, FB1:
 
 # Fixed-point constants
 ONE = 8192
-FLOOR = 32
+# H = 2^19 / G stays within 12 bits only for pivots of 257 and above
+FLOOR = 257
 NSH_BITS = 14
 SCALE_SHIFT = 6
 BSHIFT = 4
@@ -29,7 +30,10 @@ SHIFT_OUTPUT = H_EXP - 17 - SHIFT_TAPS + SHIFT_PRODUCT
 SHIFT_FEEDBACK = H_EXP - 11 - BSHIFT
 
 # Result addresses shared with the feedback unit
-VBASE = (0, 176)
+# Field 2's v goes to gen0 over Q, which filter2 has finished with, so that the feedback unit can read it while
+# output2 reads HT from the response bank in every cycle.
+VBANK = (RSP, GEN0)
+VBASE = (0, 0)
 BBASE = 0
 ZBASE = 0
 MIDAMBLE_WORD = 432
@@ -85,8 +89,8 @@ REGIONS = _regions(
     Region("ht_x", FFT, 448, 64),
     Region("ht_y", RSP, 448, 64),
     Region("z", GEN1, ZBASE, 184),
-    Region("v_0", RSP, VBASE[0], 176),
-    Region("v_1", RSP, VBASE[1], 176),
+    Region("v_0", VBANK[0], VBASE[0], 176),
+    Region("v_1", VBANK[1], VBASE[1], 176),
 )
 
 
@@ -152,7 +156,7 @@ class MacOp:
     segments: list
     gsel: str = "all"
     nblk: int = 1
-    reverse: bool = False
+    reverse: bool = False     # blocks and rows in falling order
     init: object = "zero"     # "zero", "ident" or ("mem", x_region, y_region, Affine)
     shift: int = 0
     nsh: int = 0              # the writeback shift adds nsh * NSH
@@ -214,7 +218,8 @@ def _field_ops(f):
                 subtract=True, only_block=21 if f == 0 else 0),
     ], rowdest=RowDest("z", Affine(base=ZBASE + 8, blk=8)))
 
-    output = MacOp(f"output{f + 1}", rows=1, nblk=22, shift=SHIFT_OUTPUT, segments=[
+    # Field 2 gives its blocks from 21 down, in the feedback unit's order
+    output = MacOp(f"output{f + 1}", rows=1, nblk=22, reverse=(f == 1), shift=SHIFT_OUTPUT, segments=[
         Segment("4g", 16, 16, OperandA("z", "c16", Affine(base=2 * ZBASE + 16, blk=16, low=1)),
                 OperandB("ht_x", "ht_y", Affine(base=448, grp=1, low=4))),
     ], rowdest=RowDest(f"v_{f}", Affine(base=VBASE[f], blk=8)))

@@ -3,7 +3,7 @@
 module jd_feedback #(
   parameter int BSHIFT = 4,
   parameter int VBASE_0 = 0,
-  parameter int VBASE_1 = 176,
+  parameter int VBASE_1 = 0,
   parameter int BBASE = 0
 ) (
   input  logic             clk,
@@ -12,11 +12,15 @@ module jd_feedback #(
   input  logic [15:0]      code_mask,
   input  logic [15:0]      mod_mask,
   input  logic [31:0]      trailer_word,
-  input  logic [1:0]       field_done,
+  input  logic             field_done,
+  input  logic             v_block,
   output logic             rsp_en,
-  output logic [8:0]       rsp_addr,
+  output logic             gen_en,
+  output logic [8:0]       v_addr,
   input  logic             rsp_gnt,
+  input  logic             gen_gnt,
   input  logic [63:0]      rsp_rdata,
+  input  logic [63:0]      gen_rdata,
   output logic [3:0]       fb_en,
   output logic [3:0][8:0]  fb_addr,
   input  logic [3:0][63:0] fb_rdata,
@@ -81,7 +85,7 @@ module jd_feedback #(
   logic   free_q;
   logic   slot_done_q;
   logic   trl_ack_q;
-  logic   field1_ready_q;
+  logic [4:0] blocks_ready_q;
 
   logic        fetch_field_q;
   logic [4:0]  fetch_block_q;
@@ -95,6 +99,7 @@ module jd_feedback #(
   logic [2:0]  request_word_q;
   logic        request_done_q;
   logic [2:0]  return_q;
+  logic [2:0]  return_gen_q;
   logic [1:0]  v_count_q;
   logic [1:0]  v_alloc_q;
   logic [2:0]  v_write_q;
@@ -109,7 +114,6 @@ module jd_feedback #(
   tag_t [6:1]  tag_q;
   tag_t        fetch_tag;
 
-  logic        field_ready;
   logic        v_ready;
   logic        room;
   logic        word_room;
@@ -127,7 +131,7 @@ module jd_feedback #(
   logic        v_alloc;
 
   // Gate the unit clock while idle
-  assign clock_enable = (state_q != IDLE) | (|field_done) | trl_req | push_q | trl_ack_q | slot_done_q;
+  assign clock_enable = (state_q != IDLE) | field_done | trl_req | push_q | trl_ack_q | slot_done_q;
 
   jd_clock_gate u_clock_gate (
     .clk         (clk),
@@ -140,11 +144,10 @@ module jd_feedback #(
   // A symbol is admitted only when its v word has arrived, its output word has room counting every
   // word in flight, and the decisions it needs will be visible when its second half reaches the
   // select, because the tap reads that follow cannot be held.
-  assign field_ready = ~fetch_field_q | field1_ready_q;
   assign v_ready = fetch_code_q[0] | (v_count_q != v_alloc_q);
   assign room = ({1'b0, fill} + {1'b0, pending_q}) < 6'(OUT_DEPTH);
   assign word_room = ~code_mask[fetch_code_q] | room;
-  assign start = (state_q == SLOT) & ~fetch_done_q & ~fetch_half_q & (gap_q == '0) & field_ready & v_ready & word_room;
+  assign start = (state_q == SLOT) & ~fetch_done_q & ~fetch_half_q & (gap_q == '0) & v_ready & word_room;
   assign fetch = start | fetch_half_q;
   assign v_alloc = start & ~fetch_code_q[0];
 
@@ -192,12 +195,15 @@ module jd_feedback #(
   end
 
   // Request v words ahead
-  assign request_field_ready = ~request_field_q | field1_ready_q;
+  // Field 1 lies in the response bank, complete when the slot starts. Field 2 lies in gen0, and block n
+  // may be read once 22 - n blocks have been marked, since output2 writes them from block 21 down.
+  assign request_field_ready = ~request_field_q | (({1'b0, blocks_ready_q} + {1'b0, request_block_q}) > 6'd21);
   assign v_used = 3'(v_count_q) + 3'(return_q[0]) + 3'(return_q[1]) + 3'(return_q[2]);
   assign v_space = v_used < 3'(V_DEPTH);
-  assign rsp_en = (state_q == SLOT) & ~request_done_q & request_field_ready & v_space;
-  assign rsp_addr = (request_field_q ? 9'(VBASE_1) : 9'(VBASE_0)) + {1'b0, request_block_q, request_word_q};
-  assign granted = rsp_en & rsp_gnt;
+  assign rsp_en = (state_q == SLOT) & ~request_done_q & ~request_field_q & v_space;
+  assign gen_en = (state_q == SLOT) & ~request_done_q & request_field_q & request_field_ready & v_space;
+  assign v_addr = (request_field_q ? 9'(VBASE_1) : 9'(VBASE_0)) + {1'b0, request_block_q, request_word_q};
+  assign granted = (rsp_en & rsp_gnt) | (gen_en & gen_gnt);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,8 +212,10 @@ module jd_feedback #(
       request_word_q <= 3'd0;
       request_done_q <= 1'b0;
       return_q <= 3'd0;
+      return_gen_q <= 3'd0;
     end else begin
       return_q <= {return_q[1:0], granted};
+      return_gen_q <= {return_gen_q[1:0], gen_en & gen_gnt};
       if (state_q == IDLE) begin
         request_field_q <= 1'b0;
         request_block_q <= 5'(LAST_BLOCK);
@@ -252,7 +260,7 @@ module jd_feedback #(
   for (genvar e = 0; e < V_DEPTH; e++) begin : g_v_word
     always_ff @(posedge gated_clk) begin
       if (return_q[2] && v_write_q[e]) begin
-        v_word_q[e] <= rsp_rdata;
+        v_word_q[e] <= return_gen_q[2] ? gen_rdata : rsp_rdata;
       end
     end
   end
@@ -545,16 +553,16 @@ module jd_feedback #(
       free_q <= 1'b1;
       slot_done_q <= 1'b0;
       trl_ack_q <= 1'b0;
-      field1_ready_q <= 1'b0;
+      blocks_ready_q <= 5'd0;
     end else begin
       slot_done_q <= 1'b0;
       trl_ack_q <= drop_commit;
-      if (field_done[1]) begin
-        field1_ready_q <= 1'b1;
+      if (v_block) begin
+        blocks_ready_q <= blocks_ready_q + 5'd1;
       end
       case (state_q)
         IDLE: begin
-          if (field_done[0]) begin
+          if (field_done) begin
             state_q <= SLOT;
             free_q <= 1'b0;
           end
@@ -568,7 +576,7 @@ module jd_feedback #(
           state_q <= IDLE;
           free_q <= 1'b1;
           slot_done_q <= 1'b1;
-          field1_ready_q <= 1'b0;
+          blocks_ready_q <= 5'd0;
         end
       endcase
     end
@@ -597,10 +605,10 @@ module jd_feedback #(
       cycle_count <= cycle_count + 1;
 
       // Check the slot handshakes, buffer bounds and memory ownership
-      assert (!field_done[0] || state_q == IDLE)
+      assert (!field_done || state_q == IDLE)
         else $error("first field done while a slot is in progress");
-      assert (!field_done[1] || state_q == SLOT || field_done[0])
-        else $error("second field done outside a slot");
+      assert (!v_block || (state_q == SLOT && blocks_ready_q < 5'd22))
+        else $error("block of the second field marked outside a slot or beyond block 0");
       assert ({1'b0, fill} + {1'b0, pending_q} <= 6'(OUT_DEPTH))
         else $error("output words in flight exceed the buffer: fill %0d pending %0d", fill, pending_q);
       assert (v_used <= 3'(V_DEPTH))
@@ -609,8 +617,8 @@ module jd_feedback #(
         else $error("v buffer underflow");
       assert (!(free_q && (fb_en != 4'd0)))
         else $error("feedback bank read after release");
-      assert (!(free_q && rsp_en))
-        else $error("response bank read after release");
+      assert (!(free_q && (rsp_en || gen_en)))
+        else $error("v read after release");
 
       // Time the decision loop
       // The first decision of a block must become visible at most LOOP_LIMIT cycles after the last

@@ -18,6 +18,7 @@ module jd_lane (
   input  logic        in_noise,
   input  logic        in_unit,
   input  logic        in_zero,
+  input  logic        in_floor,
   input  logic        in_r12,
   input  logic [5:0]  in_shift,
   input  logic [2:0]  in_init_shift,
@@ -25,6 +26,7 @@ module jd_lane (
   input  logic [31:0] in_b,
   input  logic [15:0] noise,
   input  logic [15:0] one,
+  input  logic [11:0] floor_w,
   output logic        out_valid,
   output logic [31:0] out_value,
   output logic [39:0] total_re,
@@ -75,11 +77,15 @@ module jd_lane (
   logic [23:0] o_a;
   logic [31:0] o_b;
   logic [23:0] a_next;
+  logic [11:0] scale_re;
   logic [15:0] r_re;
   logic [15:0] r_im;
 
   // Take a from the rounded first pass, four cycles after its last term
-  assign a_next = in_scale ? {r_im[15:4], r_re[15:4]} : in_a;
+  // A floored pivot's diagonal takes the rounded floor in place of its own value, so that G[r][r] is
+  // sqrt(FLOOR) and H stays within 12 bits.
+  assign scale_re = in_floor ? floor_w : r_re[15:4];
+  assign a_next = in_scale ? {r_im[15:4], scale_re} : in_a;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

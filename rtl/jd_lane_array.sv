@@ -13,7 +13,8 @@ module jd_lane_array #(
   input  logic             fb_free,
   output logic             busy,
   output logic             done,
-  output logic [1:0]       field_done,
+  output logic             field_done,
+  output logic             v_block,
   output logic [15:0]      pivot_codes,
   output logic [3:0]       steps,
   output logic [4:0]       nsh,
@@ -157,6 +158,7 @@ module jd_lane_array #(
   logic [9:0]       rz_hi;
   logic [15:0]      c_one;
   logic [15:0]      c_floor;
+  logic [11:0]      c_floor_w;
   logic [5:0]       c_scale_shift;
   logic [5:0]       c_nsh_bits;
   logic [3:0]       c_step_cap;
@@ -250,6 +252,7 @@ module jd_lane_array #(
     .rz_hi           (rz_hi),
     .c_one           (c_one),
     .c_floor         (c_floor),
+    .c_floor_w       (c_floor_w),
     .c_scale_shift   (c_scale_shift),
     .c_nsh_bits      (c_nsh_bits),
     .c_step_cap      (c_step_cap),
@@ -320,6 +323,7 @@ module jd_lane_array #(
   logic [15:0]             inv_valid;
   logic [15:0][10:0]       inv_mant;
   logic [15:0][2:0]        inv_expo;
+  logic [15:0]             inv_floor;
   logic                    converged;
 
   // Signals used ahead of their logic
@@ -336,6 +340,7 @@ module jd_lane_array #(
   logic [1:0]              seg_cur;
   logic                    issue;
   logic [6:0]              open_row;
+  logic [4:0]              open_blk;
   logic [1:0]              open_grp;
   logic [1:0]              open_phase;
   logic [1:0]              open_seg;
@@ -417,7 +422,7 @@ module jd_lane_array #(
       default: grp_more = 1'b0;
     endcase
     row_more = (ord + 7'd1) != op_rows;
-    blk_more = (blk + 5'd1) != op_nblk;
+    blk_more = op_reverse ? (blk != 5'd0) : ((blk + 5'd1) != op_nblk);
     op_more = grp_more | row_more | blk_more;
     next_blk = blk;
     next_ord = ord + 7'd1;
@@ -425,7 +430,7 @@ module jd_lane_array #(
       next_ord = ord;
     end else if (!row_more) begin
       next_ord = 7'd0;
-      next_blk = blk + 5'd1;
+      next_blk = op_reverse ? (blk - 5'd1) : (blk + 5'd1);
     end
     next_row = op_reverse ? (op_rows - 7'd1 - next_ord) : next_ord;
     if (grp_more) begin
@@ -568,6 +573,7 @@ module jd_lane_array #(
   // Lane flags of the candidate
   logic [3:0] lane_diag;
   logic [3:0] scale_below;
+  logic [3:0] scale_floor;
   logic [3:0] lane_below;
   logic [3:0] lane_copy;
 
@@ -601,6 +607,7 @@ module jd_lane_array #(
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       scale_below[l] = op_lzero & ({chain_grp[4], 2'(l)} < chain_row[4]);
+      scale_floor[l] = op_pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & inv_floor[chain_row[4]];
     end
   end
   assign rewrite_ready = ps_valid & (inv_valid[ps_row] | (rsqrt_ready & (pivot_row == ps_row)));
@@ -811,7 +818,7 @@ module jd_lane_array #(
             state <= STATE_RUN;
             next_valid <= 1'b1;
             cand_valid <= 1'b0;
-            blk <= 5'd0;
+            blk <= open_blk;
             ord <= 7'd0;
             row <= open_row;
             grp <= open_grp;
@@ -880,10 +887,11 @@ module jd_lane_array #(
   logic [2:0][6:0] opn_hi;
 
   assign open_row = op_reverse ? (op_rows - 7'd1) : 7'd0;
+  assign open_blk = op_reverse ? (op_nblk - 5'd1) : 5'd0;
   assign open_grp = (op_gsel == GSEL_UPPER || op_gsel == 2'd3) ? open_row[3:2] : 2'd0;
 
   always_comb begin
-    {opn_ne, opn_lo, opn_hi} = plan(open_row, open_grp, 5'd0);
+    {opn_ne, opn_lo, opn_hi} = plan(open_row, open_grp, open_blk);
     open_seg = 2'd0;
     open_term = 7'd0;
     if (opn_ne[0]) begin
@@ -924,6 +932,7 @@ module jd_lane_array #(
     logic [3:0]  noise;
     logic [3:0]  unit;
     logic [3:0]  zero;
+    logic [3:0]  floor;
     logic        r12;
     logic [5:0]  shift;
     logic [2:0]  init_shift;
@@ -969,6 +978,7 @@ module jd_lane_array #(
       tok.grp = chain_grp[4];
       tok.blk = chain_blk[4];
       tok.zero = scale_below;
+      tok.floor = scale_floor;
     end else if (issue_rewrite) begin
       tok.valid = 1'b1;
       tok.last = 1'b1;
@@ -1074,6 +1084,16 @@ module jd_lane_array #(
     end else begin
       mem_en <= (rd_hit & READ_BANKS) | (wr_hit & WRITE_BANKS);
       mem_we <= wr_hit & WRITE_BANKS;
+    end
+  end
+
+  // Mark each block of output2 with its last write
+  // The pulse leaves with the write request of word 7, so a read that follows it finds the whole block.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_block <= 1'b0;
+    end else begin
+      v_block <= op_field_end[1] & wr_z1 & (wq_zaddr[0][2:1] == 2'd3);
     end
   end
 
@@ -1307,6 +1327,7 @@ module jd_lane_array #(
       .in_noise      (stage.noise[l]),
       .in_unit       (stage.unit[l]),
       .in_zero       (stage.zero[l]),
+      .in_floor      (stage.floor[l]),
       .in_r12        (stage.r12),
       .in_shift      (stage.shift),
       .in_init_shift (stage.lane_first[l] ? 3'd0 : stage.init_shift),
@@ -1314,6 +1335,7 @@ module jd_lane_array #(
       .in_b          (lane_b[l]),
       .noise         (noise),
       .one           (c_one),
+      .floor_w       (c_floor_w),
       .out_valid     (out_valid[l]),
       .out_value     (out_value[l]),
       .total_re      (total_re[l]),
@@ -1621,6 +1643,7 @@ module jd_lane_array #(
     always_ff @(posedge inv_clk) begin
       inv_mant[k] <= rsqrt_mant;
       inv_expo[k] <= rsqrt_expo;
+      inv_floor[k] <= rsqrt_floored;
     end
   end
 
@@ -1703,10 +1726,10 @@ module jd_lane_array #(
       nsh_value <= 5'd0;
       steps <= 4'd0;
       done <= 1'b0;
-      field_done <= 2'd0;
+      field_done <= 1'b0;
     end else begin
       done <= 1'b0;
-      field_done <= 2'd0;
+      field_done <= 1'b0;
       if (start && state == STATE_IDLE) begin
         nsh_value <= 5'd0;
         steps <= 4'd0;
@@ -1718,7 +1741,7 @@ module jd_lane_array #(
         if (op_step_end) begin
           steps <= steps + 4'd1;
         end
-        field_done <= op_field_end;
+        field_done <= op_field_end[0];
       end
       if (state == STATE_OPEN && op_kind == KIND_END) begin
         done <= 1'b1;

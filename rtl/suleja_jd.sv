@@ -41,6 +41,7 @@ module suleja_jd #(
 
   // Bank numbers
   localparam int BANK_RSP = 2;
+  localparam int BANK_GEN0 = 3;
   localparam int BANK_FB0 = 6;
 
   // Domain resets
@@ -214,7 +215,8 @@ module suleja_jd #(
   logic [15:0] lane_noise;
   logic        lane_busy;
   logic        lane_done;
-  logic [1:0]  lane_field_done;
+  logic        lane_field_done;
+  logic        lane_v_block;
   logic [15:0] lane_pivot_codes;
   logic [15:0] fb_code_mask;
   logic [15:0] fb_mod_mask;
@@ -311,6 +313,7 @@ module suleja_jd #(
     .busy        (lane_busy),
     .done        (lane_done),
     .field_done  (lane_field_done),
+    .v_block     (lane_v_block),
     .pivot_codes (lane_pivot_codes),
     .steps       (),
     .nsh         (),
@@ -323,8 +326,10 @@ module suleja_jd #(
 
   // Feedback unit and symbol output
   logic             feedback_rsp_en;
-  logic [8:0]       feedback_rsp_addr;
+  logic             feedback_gen_en;
+  logic [8:0]       feedback_v_addr;
   logic             feedback_rsp_gnt;
+  logic             feedback_gen_gnt;
   logic [3:0]       feedback_fb_en;
   logic [3:0][8:0]  feedback_fb_addr;
   logic [3:0][63:0] feedback_fb_rdata;
@@ -341,10 +346,14 @@ module suleja_jd #(
     .mod_mask     (fb_mod_mask),
     .trailer_word (fb_trailer_word),
     .field_done   (lane_field_done),
+    .v_block      (lane_v_block),
     .rsp_en       (feedback_rsp_en),
-    .rsp_addr     (feedback_rsp_addr),
+    .gen_en       (feedback_gen_en),
+    .v_addr       (feedback_v_addr),
     .rsp_gnt      (feedback_rsp_gnt),
+    .gen_gnt      (feedback_gen_gnt),
     .rsp_rdata    (bank_rdata[BANK_RSP]),
+    .gen_rdata    (bank_rdata[BANK_GEN0]),
     .fb_en        (feedback_fb_en),
     .fb_addr      (feedback_fb_addr),
     .fb_rdata     (feedback_fb_rdata),
@@ -382,9 +391,10 @@ module suleja_jd #(
   logic [9:0][63:0] bank_wdata;
 
   // Route every bank's requests
-  // The lane array's writes of whitened outputs take priority over the feedback unit's reads of them, and the
-  // lane array touches the feedback banks only while the feedback unit has released them.
+  // The lane array's requests take priority over the feedback unit's reads of v in the response bank and in
+  // gen0, and the lane array touches the feedback banks only while the feedback unit has released them.
   assign feedback_rsp_gnt = !own_rsp_builder && !lane_en[BANK_RSP];
+  assign feedback_gen_gnt = !lane_en[BANK_GEN0];
 
   always_comb begin
     bank_en = lane_en;
@@ -411,7 +421,14 @@ module suleja_jd #(
     end else if (!lane_en[BANK_RSP]) begin
       bank_en[BANK_RSP] = feedback_rsp_en;
       bank_we[BANK_RSP] = 1'b0;
-      bank_addr[BANK_RSP] = feedback_rsp_addr;
+      bank_addr[BANK_RSP] = feedback_v_addr;
+    end
+
+    // Share gen0 for v of field 2
+    if (!lane_en[BANK_GEN0]) begin
+      bank_en[BANK_GEN0] = feedback_gen_en;
+      bank_we[BANK_GEN0] = 1'b0;
+      bank_addr[BANK_GEN0] = feedback_v_addr;
     end
 
     // Share the feedback banks

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run the jd_feedback unit test (SIM=verilator or icarus, SEED=N, RTL_DIR=another RTL folder)
+# Run the jd_feedback unit test (SIM=verilator or icarus, SEED=N, RTL_DIR=another RTL folder, OUT_DIR=build folder)
 set -euo pipefail
 
 name=jd_feedback
@@ -8,7 +8,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 sim=${SIM:-verilator}
 seed=${SEED:-1}
-out=$root/build/feedback/unit/$sim
+out=${OUT_DIR:-$root/build/feedback/unit}/$sim
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sources=("$here/tb_$name.sv" "$rtl"/jd_feedback*.sv "$rtl/jd_symbol_out.sv" "$rtl/jd_clock_gate.sv")
 

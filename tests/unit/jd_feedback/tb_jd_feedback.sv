@@ -4,7 +4,7 @@ module tb_jd_feedback;
 
   localparam int BSHIFT = 4;
   localparam int VBASE_0 = 0;
-  localparam int VBASE_1 = 176;
+  localparam int VBASE_1 = 0;
   localparam int BBASE = 0;
   localparam int BLOCKS = 22;
   localparam int CODES = 16;
@@ -26,6 +26,7 @@ module tb_jd_feedback;
     int          gnt_percent;
     int          ready_mode;
     logic        free_run;
+    int          block_period;
   } slot_plan_t;
 
   logic             clk;
@@ -33,11 +34,15 @@ module tb_jd_feedback;
   logic [15:0]      code_mask;
   logic [15:0]      mod_mask;
   logic [31:0]      trailer_word;
-  logic [1:0]       field_done;
+  logic             field_done;
+  logic             v_block;
   logic             rsp_en;
-  logic [8:0]       rsp_addr;
+  logic             gen_en;
+  logic [8:0]       v_addr;
   logic             rsp_gnt;
+  logic             gen_gnt;
   logic [63:0]      rsp_rdata;
+  logic [63:0]      gen_rdata;
   logic [3:0]       fb_en;
   logic [3:0][8:0]  fb_addr;
   logic [3:0][63:0] fb_rdata;
@@ -70,10 +75,14 @@ module tb_jd_feedback;
     .mod_mask     (mod_mask),
     .trailer_word (trailer_word),
     .field_done   (field_done),
+    .v_block      (v_block),
     .rsp_en       (rsp_en),
-    .rsp_addr     (rsp_addr),
+    .gen_en       (gen_en),
+    .v_addr       (v_addr),
     .rsp_gnt      (rsp_gnt),
+    .gen_gnt      (gen_gnt),
     .rsp_rdata    (rsp_rdata),
+    .gen_rdata    (gen_rdata),
     .fb_en        (fb_en),
     .fb_addr      (fb_addr),
     .fb_rdata     (fb_rdata),
@@ -124,21 +133,29 @@ module tb_jd_feedback;
     end
   endtask
 
-  // Model the response and feedback banks with three cycles of read latency
+  // Model the response, gen0 and feedback banks with three cycles of read latency
   // Cycles without a read of this unit return noise, as when the lane array owns the read port.
   logic [63:0] rsp_mem [512];
+  logic [63:0] gen_mem [256];
   logic [63:0] fb_mem [4][256];
   logic        rsp_stage_valid [2];
   logic [8:0]  rsp_stage_addr [2];
+  logic        gen_stage_valid [2];
+  logic [7:0]  gen_stage_addr [2];
   logic [3:0]  fb_stage_valid [2];
   logic [8:0]  fb_stage_addr [2][4];
 
   always @(posedge clk) begin
     rsp_stage_valid[0] <= rsp_en & rsp_gnt;
-    rsp_stage_addr[0] <= rsp_addr;
+    rsp_stage_addr[0] <= v_addr;
     rsp_stage_valid[1] <= rsp_stage_valid[0];
     rsp_stage_addr[1] <= rsp_stage_addr[0];
     rsp_rdata <= rsp_stage_valid[1] ? rsp_mem[rsp_stage_addr[1]] : {$urandom, $urandom};
+    gen_stage_valid[0] <= gen_en & gen_gnt;
+    gen_stage_addr[0] <= v_addr[7:0];
+    gen_stage_valid[1] <= gen_stage_valid[0];
+    gen_stage_addr[1] <= gen_stage_addr[0];
+    gen_rdata <= gen_stage_valid[1] ? gen_mem[gen_stage_addr[1]] : {$urandom, $urandom};
     fb_stage_valid[0] <= fb_en;
     fb_stage_valid[1] <= fb_stage_valid[0];
     for (int m = 0; m < 4; m++) begin
@@ -155,6 +172,7 @@ module tb_jd_feedback;
 
   always @(posedge clk) begin
     rsp_gnt <= $urandom_range(99) < gnt_percent;
+    gen_gnt <= $urandom_range(99) < gnt_percent;
     case (ready_mode)
       0: sym_ready <= 1'b1;
       1: sym_ready <= $urandom_range(99) < 50;
@@ -339,19 +357,30 @@ module tb_jd_feedback;
     end
   endtask
 
-  task automatic load_field(input int f);
-    int base;
-    base = (f == 0) ? VBASE_0 : VBASE_1;
+  function automatic logic [63:0] v_word(input int f, input int n, input int w);
+    return {16'(v_im[f][n][2*w+1]), 16'(v_re[f][n][2*w+1]), 16'(v_im[f][n][2*w]), 16'(v_re[f][n][2*w])};
+  endfunction
+
+  task automatic load_field1();
     for (int n = 0; n < BLOCKS; n++) begin
       for (int w = 0; w < 8; w++) begin
-        rsp_mem[base + 8 * n + w] = {16'(v_im[f][n][2*w+1]), 16'(v_re[f][n][2*w+1]), 16'(v_im[f][n][2*w]), 16'(v_re[f][n][2*w])};
+        rsp_mem[VBASE_0 + 8 * n + w] = v_word(0, n, w);
       end
+    end
+  endtask
+
+  task automatic load_block2(input int n);
+    for (int w = 0; w < 8; w++) begin
+      gen_mem[VBASE_1 + 8 * n + w] = v_word(1, n, w);
     end
   endtask
 
   task automatic poison_banks();
     for (int w = 0; w < 512; w++) begin
       rsp_mem[w] = {$urandom, $urandom};
+    end
+    for (int w = 0; w < 256; w++) begin
+      gen_mem[w] = {$urandom, $urandom};
     end
     for (int m = 0; m < 4; m++) begin
       for (int w = 0; w < 256; w++) begin
@@ -404,8 +433,11 @@ module tb_jd_feedback;
       if (fb_free && fb_en != 4'd0) begin
         fail("feedback bank read while released");
       end
-      if (rsp_free && rsp_en) begin
-        fail("response bank read while released");
+      if (rsp_free && (rsp_en || gen_en)) begin
+        fail("v read while released");
+      end
+      if (rsp_en && gen_en) begin
+        fail("v read from both banks at once");
       end
       if (fb_en != 4'd0 && (fb_addr[0] != fb_addr[1] || fb_addr[0] != fb_addr[2] || fb_addr[0] != fb_addr[3])) begin
         fail("feedback banks read at different addresses");
@@ -475,20 +507,25 @@ module tb_jd_feedback;
     end
   end
 
-  // Raise the field pulses at planned cycles
-  // The second field's v words are written only when its pulse is raised, so an early read shows up
-  // as a wrong word.
+  // Raise the field pulse and the block marks at planned cycles
+  // Each block of the second field is written only when its mark is raised, block 21 first, so an early
+  // read shows up as a wrong word.
   longint unsigned field0_at;
   longint unsigned field1_at;
+  longint unsigned block_at [BLOCKS];
+  longint unsigned last_mark_at;
 
   always @(posedge clk) begin
-    field_done <= 2'b00;
+    field_done <= 1'b0;
+    v_block <= 1'b0;
     if (cycle + 1 == field0_at) begin
-      field_done[0] <= 1'b1;
+      field_done <= 1'b1;
     end
-    if (cycle + 1 == field1_at) begin
-      load_field(1);
-      field_done[1] <= 1'b1;
+    for (int n = 0; n < BLOCKS; n++) begin
+      if (cycle + 1 == block_at[n]) begin
+        load_block2(n);
+        v_block <= 1'b1;
+      end
     end
   end
 
@@ -501,7 +538,7 @@ module tb_jd_feedback;
     build_slot(plan, name, trailer);
     poison_banks();
     load_feedback_banks();
-    load_field(0);
+    load_field1();
     @(negedge clk);
     gnt_percent = plan.gnt_percent;
     ready_mode = plan.ready_mode;
@@ -511,6 +548,11 @@ module tb_jd_feedback;
     trailer_word = trailer;
     field0_at = cycle + longint'($urandom_range(5, 1));
     field1_at = field0_at + longint'(plan.field1_delay);
+    block_at[BLOCKS-1] = field1_at;
+    for (int n = BLOCKS - 2; n >= 0; n--) begin
+      block_at[n] = block_at[n+1] + longint'(plan.block_period) + longint'($urandom_range(plan.block_period / 4));
+    end
+    last_mark_at = block_at[0];
     while (cycle < field0_at + 2) begin
       @(negedge clk);
     end
@@ -527,8 +569,8 @@ module tb_jd_feedback;
     end else begin
       passed++;
       $display("slot %s done in %0d cycles", name, cycle - field0_at);
-      if (plan.free_run && cycle - field1_at < longint'(plan.field1_delay)) begin
-        field2_cycles = int'(cycle - field1_at);
+      if (plan.block_period > 1 && plan.gnt_percent == 100 && plan.ready_mode == 0 && plan.code_mask == 16'hFFFF) begin
+        field2_cycles = int'(cycle - last_mark_at);
       end
     end
     @(negedge clk);
@@ -545,7 +587,7 @@ module tb_jd_feedback;
 
   function automatic slot_plan_t plan_of(input mode_t mode, input logic [15:0] code_mask, input logic [15:0] mod_mask,
                                         input int field1_delay, input int gnt_percent, input int ready_mode,
-                                        input logic free_run);
+                                        input logic free_run, input int block_period);
     slot_plan_t plan;
     plan.mode = mode;
     plan.code_mask = code_mask;
@@ -554,6 +596,7 @@ module tb_jd_feedback;
     plan.gnt_percent = gnt_percent;
     plan.ready_mode = ready_mode;
     plan.free_run = free_run;
+    plan.block_period = block_period;
     return plan;
   endfunction
 
@@ -612,20 +655,21 @@ module tb_jd_feedback;
     $display("Running the feedback unit test with seed %0d", seed);
 
     // Plan the slots
-    add_plan("free-running", plan_of(CHANNEL, 16'hFFFF, 16'hA5C3, 1, 100, 0, 1'b1));
-    add_plan("free-running-uniform", plan_of(UNIFORM, 16'hFFFF, 16'h3C0F, 1, 100, 0, 1'b1));
-    add_plan("free-running-late", plan_of(CHANNEL, 16'hFFFF, 16'h0FF0, 1000, 100, 0, 1'b1));
-    add_plan("qpsk", plan_of(CHANNEL, 16'hFFFF, 16'h0000, 400, 70, 1, 1'b0));
-    add_plan("qam", plan_of(CHANNEL, 16'hFFFF, 16'hFFFF, 2000, 60, 2, 1'b0));
-    add_plan("edges-qam", plan_of(EDGES, 16'hFFFF, 16'hFFFF, 3, 80, 1, 1'b0));
-    add_plan("edges-mixed", plan_of(EDGES, 16'h7FFE, 16'h5A5A, 900, 50, 2, 1'b0));
-    add_plan("uniform", plan_of(UNIFORM, 16'hFFFF, 16'h0F0F, 600, 40, 1, 1'b0));
-    add_plan("mask-0001", plan_of(CHANNEL, 16'h0001, 16'h0001, 10, 70, 1, 1'b0));
-    add_plan("mask-00ff", plan_of(CHANNEL, 16'h00FF, 16'h00F0, 1200, 70, 2, 1'b0));
-    add_plan("mask-5555", plan_of(UNIFORM, 16'h5555, 16'hFFFF, 50, 90, 1, 1'b0));
-    add_plan("mask-8000", plan_of(EDGES, 16'h8000, 16'h8000, 5, 60, 0, 1'b0));
-    add_plan("mask-0000", plan_of(CHANNEL, 16'h0000, 16'h0000, 5, 60, 1, 1'b0));
-    add_plan("stalled", plan_of(CHANNEL, 16'hFFFF, 16'h6666, 100, 20, 2, 1'b0));
+    add_plan("free-running", plan_of(CHANNEL, 16'hFFFF, 16'hA5C3, 1, 100, 0, 1'b1, 1));
+    add_plan("free-running-uniform", plan_of(UNIFORM, 16'hFFFF, 16'h3C0F, 1, 100, 0, 1'b1, 1));
+    add_plan("free-running-late", plan_of(CHANNEL, 16'hFFFF, 16'h0FF0, 1000, 100, 0, 1'b1, 1));
+    add_plan("qpsk", plan_of(CHANNEL, 16'hFFFF, 16'h0000, 400, 70, 1, 1'b0, 48));
+    add_plan("qam", plan_of(CHANNEL, 16'hFFFF, 16'hFFFF, 2000, 60, 2, 1'b0, 3));
+    add_plan("edges-qam", plan_of(EDGES, 16'hFFFF, 16'hFFFF, 3, 80, 1, 1'b0, 1));
+    add_plan("edges-mixed", plan_of(EDGES, 16'h7FFE, 16'h5A5A, 900, 50, 2, 1'b0, 30));
+    add_plan("uniform", plan_of(UNIFORM, 16'hFFFF, 16'h0F0F, 600, 40, 1, 1'b0, 60));
+    add_plan("mask-0001", plan_of(CHANNEL, 16'h0001, 16'h0001, 10, 70, 1, 1'b0, 48));
+    add_plan("mask-00ff", plan_of(CHANNEL, 16'h00FF, 16'h00F0, 1200, 70, 2, 1'b0, 10));
+    add_plan("mask-5555", plan_of(UNIFORM, 16'h5555, 16'hFFFF, 50, 90, 1, 1'b0, 2));
+    add_plan("mask-8000", plan_of(EDGES, 16'h8000, 16'h8000, 5, 60, 0, 1'b0, 48));
+    add_plan("mask-0000", plan_of(CHANNEL, 16'h0000, 16'h0000, 5, 60, 1, 1'b0, 20));
+    add_plan("stalled", plan_of(CHANNEL, 16'hFFFF, 16'h6666, 100, 20, 2, 1'b0, 48));
+    add_plan("paced", plan_of(CHANNEL, 16'hFFFF, 16'h33CC, 900, 100, 0, 1'b0, 48));
     for (int r = 0; r < 6; r++) begin
       slot_plan_t plan;
       plan.mode = mode_t'($urandom_range(2));
@@ -635,6 +679,7 @@ module tb_jd_feedback;
       plan.gnt_percent = int'($urandom_range(100, 10));
       plan.ready_mode = int'($urandom_range(2));
       plan.free_run = 1'b0;
+      plan.block_period = int'($urandom_range(60, 1));
       add_plan($sformatf("random-%0d", r), plan);
     end
 

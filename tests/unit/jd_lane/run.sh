@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run the lane unit test against its reference (SEED=N, RTL_DIR=another RTL folder)
+# Run the lane unit test against its reference (SEED=N, RTL_DIR=another RTL folder, OUT_DIR=build folder)
 set -euo pipefail
 
 name=jd_lane
@@ -7,7 +7,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 seed=${SEED:-1}
-out=$root/build/engine/$name
+out=${OUT_DIR:-$root/build/engine/$name}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sources=("$here/tb_$name.sv" "$rtl/jd_lane.sv" "$rtl/jd_clock_gate.sv")
 

@@ -4,6 +4,7 @@ module tb_jd_lane;
 
   localparam int TOKENS = 6000;
   localparam logic signed [15:0] ONE = 16'sd8192;
+  localparam logic [11:0] FLOOR_W = 12'd64;
 
   logic        clk;
   logic        rst_n;
@@ -20,6 +21,7 @@ module tb_jd_lane;
   logic        in_noise;
   logic        in_unit;
   logic        in_zero;
+  logic        in_floor;
   logic        in_r12;
   logic [5:0]  in_shift;
   logic [2:0]  in_init_shift;
@@ -48,6 +50,7 @@ module tb_jd_lane;
     .in_noise    (in_noise),
     .in_unit     (in_unit),
     .in_zero     (in_zero),
+    .in_floor    (in_floor),
     .in_r12      (in_r12),
     .in_shift    (in_shift),
     .in_init_shift (in_init_shift),
@@ -55,6 +58,7 @@ module tb_jd_lane;
     .in_b        (in_b),
     .noise       (noise),
     .one         (ONE),
+    .floor_w     (FLOOR_W),
     .out_valid   (out_valid),
     .out_value   (out_value),
     .total_re    (total_re)
@@ -75,6 +79,7 @@ module tb_jd_lane;
     bit          noise;
     bit          unit;
     bit          zero;
+    bit          floor;
     bit          r12;
     bit [5:0]    shift;
     bit [2:0]    init_shift;
@@ -256,6 +261,7 @@ module tb_jd_lane;
         schedule[cycle + 3].last = 0;
         schedule[cycle + 3].shift = 6'($urandom_range(8, 20));
         schedule[cycle + 3].zero = opt_zero;
+        schedule[cycle + 3].floor = ($urandom_range(0, 3) == 0);
         schedule[cycle + 3].r12 = opt_r12;
         schedule[cycle + 3].b = {16'd0, 16'($urandom())};
       end
@@ -280,7 +286,7 @@ module tb_jd_lane;
         continue;
       end
       if (tk.scale) begin
-        tk.a = {rounded[c-4][31:20], rounded[c-4][15:4]};
+        tk.a = {rounded[c-4][31:20], tk.floor ? FLOOR_W : rounded[c-4][15:4]};
         schedule[c].a = tk.a;
       end
       ar = sext12(tk.a[11:0]);
@@ -364,6 +370,7 @@ module tb_jd_lane;
       in_init_mem = schedule[c].init_mem;
       in_last = schedule[c].last;
       in_scale = schedule[c].scale;
+      in_floor = schedule[c].floor;
       in_conj_a = schedule[c].conj_a;
       in_conj_b = schedule[c].conj_b;
       in_subtract = schedule[c].subtract;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run the lane array against the model op by op (CASES="full light pivots", SEED=N, RTL_DIR=another RTL folder)
+# Run the lane array against the model op by op (CASES="full light pivots", SEED=N, RTL_DIR=another RTL folder, OUT_DIR=build folder)
 set -euo pipefail
 
 name=jd_lane_array
@@ -8,7 +8,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 cases=${CASES:-full light pivots}
 seed=${SEED:-1}
-out=$root/build/engine/$name
+out=${OUT_DIR:-$root/build/engine/$name}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sources=("$here/tb_$name.sv" "$rtl/jd_lane_array.sv" "$rtl/jd_job_table.sv" "$rtl/jd_lane.sv" "$rtl/jd_rsqrt.sv"
@@ -21,7 +21,7 @@ for file in "${sources[@]}" "$cells/sg13g2_stdcell.v"; do
   test -f "$file" || { echo "missing $file"; exit 1; }
 done
 echo "Checking the job table against the model's program"
-python3 "$here/make_job_table.py" --check
+python3 "$root/model/make_job_table.py" --check
 for case in $cases; do
   python3 "$here/make_case.py" "$case" "$out/$case"
 done

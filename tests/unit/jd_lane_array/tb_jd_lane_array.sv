@@ -13,7 +13,8 @@ module tb_jd_lane_array;
   logic             fb_free;
   logic             busy;
   logic             done;
-  logic [1:0]       field_done;
+  logic             field_done;
+  logic             v_block;
   logic [15:0]      pivot_codes;
   logic [3:0]       steps;
   logic [4:0]       nsh;
@@ -39,6 +40,7 @@ module tb_jd_lane_array;
     .busy        (busy),
     .done        (done),
     .field_done  (field_done),
+    .v_block     (v_block),
     .pivot_codes (pivot_codes),
     .steps       (steps),
     .nsh         (nsh),
@@ -277,12 +279,34 @@ module tb_jd_lane_array;
     end
   end
 
+  // Check the block marks of output2
+  // Each mark must leave with the write of word 7 of its block in gen0, blocks 21 down to 0.
+  int marks;
+  int field_marks;
+
+  always @(posedge clk) begin
+    if (rst_n && !loading) begin
+      if (field_done) begin
+        field_marks++;
+      end
+      if (v_block) begin
+        if (!(mem_en[3] && mem_we[3] && mem_addr[3] == 9'(8 * (21 - marks) + 7))) begin
+          $display("FAIL block mark %0d without the write of word %0d of gen0", marks, 8 * (21 - marks) + 7);
+          failed++;
+        end
+        marks++;
+      end
+    end
+  end
+
   initial begin
     string dir;
     passed = 0;
     failed = 0;
     op_index = 0;
     unexpected = 0;
+    marks = 0;
+    field_marks = 0;
     cycle = 0;
     if (!$value$plusargs("case=%s", dir)) begin
       $fatal(1, "tb_jd_lane_array: no +case folder given");
@@ -325,6 +349,13 @@ module tb_jd_lane_array;
       failed++;
     end else begin
       $display("registers ok: NSH %0d pivots %h steps %0d", nsh, pivot_codes, steps);
+      passed++;
+    end
+    if (marks != 22 || field_marks != 1) begin
+      $display("FAIL %0d block marks and %0d field marks, expected 22 and 1", marks, field_marks);
+      failed++;
+    end else begin
+      $display("block marks ok: 22 blocks of output2, one end of field 1");
       passed++;
     end
     $display("program cycles %0d", cycle - 1);

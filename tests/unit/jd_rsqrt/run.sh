@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Run the reciprocal square root against the model for every 16-bit pivot (RTL_DIR=another RTL folder)
+# Run the reciprocal square root against the model for every 16-bit pivot (RTL_DIR=another RTL folder, OUT_DIR=build folder)
 set -euo pipefail
 
 name=jd_rsqrt
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-out=$root/build/engine/$name
+out=${OUT_DIR:-$root/build/engine/$name}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sources=("$here/tb_$name.sv" "$rtl/jd_rsqrt.sv" "$rtl/jd_clock_gate.sv")
 
