@@ -153,14 +153,16 @@ S13 from the review of the specification. Each row states the design as it now s
    * - S3
      - Codes 17 to 25 dB below the strongest clip ``H`` without a floor flag and corrupt the other codes.
      - High
-     - Open. The diagonal is to take ``sqrt(max(p, FLOOR))`` with ``FLOOR`` at least 257, now being changed in the
-       model and the engine, and the quality tables are to be rerun.
-     - Model quality tables and bench case ``pivots`` after the change.
+     - The diagonal lane of ``chol`` scales ``max(p, FLOOR)``, so a floored code gets ``sqrt(FLOOR)`` on its diagonal,
+       and ``FLOOR`` is 257. In the reviewer's two-code case the leak of code 0 into code 1 fell from 0.48 to 0.73 of a
+       symbol to at most 0.07, and code 1 is flagged.
+     - Model case study, bench case ``pivots``, ``jd_lane`` unit test with floored scale passes.
    * - S4
      - The cycle estimate misses 30,000 because ``copy_ht``'s port cycles and the feedback unit's block period were
        undercounted.
      - Medium
-     - Open. The bench's workload run measures 30,600 cycles. Field 2's decisions are to overlap its output job.
+     - Field 2's output job runs from block 21 down, stores v in ``gen0``, and pulses each finished block, so the
+       feedback unit decides while the job runs. The workload run measures 29,734 cycles, down from 30,600.
      - Bench run ``workload`` (``FIGURE slot_cycles``).
    * - S5
      - Trailers of dropped slots have no order, storage or content rule, and headless words after a core reset have
@@ -193,13 +195,13 @@ S13 from the review of the specification. Each row states the design as it now s
    * - S10
      - The reciprocal square root is 1.0 from the exact step at powers of four, not within 0.8.
      - Low
-     - Open in the text. The RTL and the model clamp ``m`` at 2047, and the Detection section is to say within 1.0.
+     - The RTL and the model clamp ``m`` at 2047, and the Detection section says within 1.0 of a step.
      - ``jd_rsqrt`` unit test against the model for every ``p``.
    * - S11
      - The memory map frees ``fb0`` to ``fb3`` at ``feedback``, but ``taps`` and ``whiten`` still use them.
      - Low
-     - The lane array uses them up to ``whiten`` and takes them only after the feedback unit's release. The sentence
-       in the memory map is still to be corrected.
+     - The lane array uses them up to ``whiten`` and takes them only after the feedback unit's release, and the memory
+       map says so.
      - Bench runs, with the scheduler's assertion on lane starts.
    * - S12
      - The minimum reset length does not follow from its cycles.
@@ -209,5 +211,6 @@ S13 from the review of the specification. Each row states the design as it now s
    * - S13
      - ``z`` has about 10% headroom in all-16QAM slots and clips in a few.
      - Low
-     - Open. The Detection section is to state the margin or aim ``norm`` at 2^13 to 2^13.5.
-     - Model clip count over the quality runs, not run yet.
+     - The Detection section states the margin measured by the model, 1,495 of 2,047 (2.7 dB) over 90 random
+       full-load slots, with no clip. A clip near a diagonal of 2^14 is possible by reasoning and has no directed case.
+     - Model run over 90 random full-load slots.
