@@ -2,9 +2,9 @@ include = "signoff/suleja_jd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/suleja_jd/synth/suleja_jd.v"
-odb = "build/suleja_jd/route/final.odb"
-gds = "build/suleja_jd/route/final.gds"
+synth = "build/suleja_jd/synth.v"
+odb = "build/suleja_jd/final.odb"
+gds = "build/suleja_jd/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,0 +1,190 @@
+# Flow procedures
+
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+set_thread_count $threads
+set stage_started [clock seconds]
+
+proc flow_fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+# Read the kit's views for every corner
+proc read_views {} {
+    global tech_lef cell_lef kit_dir macro_masters corners corner_names macro_corner_names
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $macro_masters {
+        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_names($corner).lib
+        foreach master $macro_masters {
+            read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$macro_corner_names($corner).lib
+        }
+    }
+}
+
+# Keep tools off the cells that the approved list removes
+proc apply_dont_use {} {
+    global build_dir
+    set channel [open $build_dir/dont_use.txt r]
+    set cells [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
+    close $channel
+    if {[llength $cells] == 0} {
+        flow_fail "$build_dir/dont_use.txt is empty"
+    }
+    set_dont_use $cells
+}
+
+# Read an SDC and fail on a name that matches nothing
+proc read_constraints {path} {
+    set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach command $commands {
+        rename ::$command ::flow_raw_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [::flow_raw_COMMAND {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "COMMAND $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $path} message]
+    foreach command $commands {
+        rename ::$command {}
+        rename ::flow_raw_$command ::$command
+    }
+    if {$failed} {
+        flow_fail "$path: $message"
+    }
+    puts "flow: read $path, every name matched"
+}
+
+# Estimate wires per micron as the installed ORFS platform correlates them for this kit
+# The technology LEF's capacitance leaves out coupling and reads about half of what extraction gives.
+proc set_wire_parasitics {} {
+    global signal_layers
+    set_routing_layers -signal [join $signal_layers -]
+    set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+    set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
+}
+
+# Fail on unclocked or unconstrained logic
+proc check_constraints {} {
+    if {![check_setup -verbose]} {
+        flow_fail "check_setup found unconstrained logic"
+    }
+    puts "flow: check_setup is clean"
+}
+
+# Fail on an illegal placement
+proc check_legal {} {
+    global build_dir
+    if {[catch {check_placement -verbose -report_file_name $build_dir/reports/check_placement.rpt} message]} {
+        flow_fail "check_placement: $message"
+    }
+    puts "flow: check_placement is clean"
+}
+
+# Fail on a macro outside the core, off the grid or overlapping another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            flow_fail "macro [$inst getName] lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            flow_fail "macro [$inst getName] is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                flow_fail "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+    puts "flow: [llength $macros] macros inside the core, on grid, without overlap"
+}
+
+# Fail on a supply that does not reach every pin
+proc check_supplies {} {
+    global build_dir
+    set floating 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                if {$floating < 10} { puts "flow: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net" }
+                incr floating
+            }
+        }
+    }
+    if {$floating > 0} {
+        flow_fail "$floating supply pins are not on a supply net"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -error_file $build_dir/reports/power_grid_$net.rpt} message]} {
+            flow_fail "check_power_grid $net: $message"
+        }
+    }
+    puts "flow: check_power_grid is clean on VDD and VSS"
+}
+
+# Count cells, area and utilization
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    set utilization [expr {$core_area > 0 ? ($cell_area + $macro_area) / $core_area : 0}]
+    return [dict create cells $cells cell_area $cell_area macro_area $macro_area core_area $core_area utilization $utilization]
+}
+
+# Print the stage's figures
+proc report_stage {stage {timing 1}} {
+    global build_dir stage_started
+    set figures [design_figures]
+    set line [format "stage %-10s cells %6d  cell area %9.0f um2  macros %9.0f um2  utilization %5.1f%%" \
+        $stage [dict get $figures cells] [dict get $figures cell_area] [dict get $figures macro_area] \
+        [expr {100.0 * [dict get $figures utilization]}]]
+    if {$timing} {
+        set wns [worst_slack -corner slow -max]
+        set tns [total_negative_slack -corner slow -max]
+        append line [format "  WNS %.3f ns  TNS %.2f ns" [expr {min($wns, 0.0)}] $tns]
+    }
+    append line [format "  time %d s" [expr {[clock seconds] - $stage_started}]]
+    puts $line
+    set channel [open $build_dir/reports/$stage.summary w]
+    puts $channel $line
+    close $channel
+}
+
+# Write the stage's database
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb.tmp
+    file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+    puts "flow: wrote $build_dir/$stage.odb"
+}

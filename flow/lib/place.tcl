@@ -1,0 +1,46 @@
+# Placement stage
+
+source flow/lib/flow.tcl
+
+# Read the floorplan
+read_views
+read_db $build_dir/floorplan.odb
+apply_dont_use
+read_constraints $func_sdc
+check_constraints
+set_wire_parasitics
+
+# Leave the test controls free
+# With scan_en and test_mode unset, repair sees their fanout and the shift paths too. Sign-off holds each mode by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Buffer the ports
+buffer_ports
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+report_stage global_place
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Repair setup by sizing and pin swaps
+# Buffer moves strung dozens of buffers along one side path here, so they are left out until the tree is built.
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -skip_last_gasp
+global_connect
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_legal
+check_supplies
+estimate_parasitics -placement
+
+# Report placed timing at the slow corner
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_setup.rpt
+report_checks -corner slow -path_delay max -group_path_count 1
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_stage place
+save_stage place

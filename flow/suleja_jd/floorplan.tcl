@@ -1,0 +1,142 @@
+# Suleja-JD floorplan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Find a unit's macro by master and hierarchy
+proc find_macro {unit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {[string match "$unit\[./\]*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        flow_fail "unit $unit has [llength $found] macros, expected one"
+    }
+    return [lindex $found 0]
+}
+
+# Stack a column of macros from the core's top edge down
+# Each entry is a unit, its orientation and the gap below it. R0 has the pins at the bottom, MX at the top.
+proc place_column {side stack} {
+    global core_left core_right core_top core_bottom dbu macro_columns
+    set top $core_top
+    foreach {unit orientation gap} $stack {
+        set inst [find_macro $unit]
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
+        set y [expr {$top - $height}]
+        $inst setOrient $orientation
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus LOCKED
+        set box [$inst getBBox]
+        puts [format "flow: %-7s %-5s %s at %.2f %.2f to %.2f %.2f" $unit $side $orientation \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        dict set macro_columns $unit [list $side $orientation $x $y [expr {$x + $width}] $top]
+        set top [expr {$y - $gap}]
+    }
+    if {$top < $core_bottom} {
+        flow_fail "the $side column does not fit the core height"
+    }
+}
+
+# Place the west column
+# Sample buffers share W1, the response buffer faces W2 alone, and the generator banks share W3.
+set macro_columns {}
+place_column west [list \
+    u_smp0 R0 $shared_channel \
+    u_smp1 MX $lone_channel \
+    u_rsp  MX $back_gap \
+    u_gen0 R0 $shared_channel \
+    u_gen1 MX 0]
+
+# Place the east column
+# Feedback banks share E1 and E2, and the feedforward taps face E3 alone.
+place_column east [list \
+    u_fb0 R0 $shared_channel \
+    u_fb1 MX $back_gap \
+    u_fb2 R0 $shared_channel \
+    u_fb3 MX $lone_channel \
+    u_fft MX 0]
+
+# Find the channels from the placed macros
+proc channel {upper lower} {
+    global macro_columns
+    return [list [lindex [dict get $macro_columns $lower] 5] [lindex [dict get $macro_columns $upper] 3]]
+}
+set west_edge [lindex [dict get $macro_columns u_smp0] 4]
+set east_edge [lindex [dict get $macro_columns u_fb0] 2]
+set column_bottom(west) [lindex [dict get $macro_columns u_gen1] 3]
+set column_bottom(east) [lindex [dict get $macro_columns u_fft] 3]
+
+# Cut the rows under the macros and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep cells out of the back-edge gaps
+lassign [channel u_rsp u_gen0] gap_bottom gap_top
+create_blockage -region [list $core_left $gap_bottom $west_edge $gap_top]
+lassign [channel u_fb1 u_fb2] gap_bottom gap_top
+create_blockage -region [list $east_edge $gap_bottom $core_right $gap_top]
+
+# Keep the strips between the columns and the centre band clear
+# The channels' buses turn into the centre band here, so the strip is left to the router.
+create_blockage -region [list $west_edge $column_bottom(west) [expr {$west_edge + $band_gap}] $core_top]
+create_blockage -region [list [expr {$east_edge - $band_gap}] $column_bottom(east) $east_edge $core_top]
+
+# Place pins by side
+# Samples enter at W1 and estimates at W2, soft symbols leave at E2, APB sits over the centre band.
+proc pin_region {edge low high} {
+    return "$edge:[format %.2f $low]-[format %.2f $high]"
+}
+set band_left [expr {$west_edge + $band_gap}]
+set band_right [expr {$east_edge - $band_gap}]
+set sample_pins [get_ports {smp_valid smp_first smp_slot[*] smp_data[*]}]
+set estimate_pins [get_ports {est_valid est_ready est_first est_last est_data[*]}]
+set symbol_pins [get_ports {sym_valid sym_ready sym_last sym_data[*]}]
+set apb_pins [get_ports {apb_*}]
+set south_pins [get_ports {core_clk core_rst_n test_mode scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $sample_pins -region [pin_region left {*}[channel u_smp0 u_smp1]]
+set_io_pin_constraint -pin_names $estimate_pins -region [pin_region left {*}[channel u_smp1 u_rsp]]
+set_io_pin_constraint -pin_names $symbol_pins -region [pin_region right {*}[channel u_fb2 u_fb3]]
+set_io_pin_constraint -pin_names $apb_pins -region [pin_region top $band_left $band_right]
+set_io_pin_constraint -pin_names $south_pins -region [pin_region bottom $band_left $band_right]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+
+# Join the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# TopMetal2 carries the block's supply pins. The Metal5 straps keep the TopMetal2 pitch, 20 um off its straps,
+# since pdngen left unconnected rails (PDN-0179) with Metal5 at 60.48 um or midway at 57.8 um.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width 1.6 -spacing 1.6 -pitch 75.6 -offset 40
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 20
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# Cross the SRAM supply pins with Metal5
+# VDD!, VDDARRAY! and VSS! run north-south on Metal4, and VDD! covers only the 39 um periphery, so the pitch stays below that.
+define_pdn_grid -macro -name sram_grid -cells $macro_masters -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+pdngen

@@ -1,0 +1,296 @@
+# Floorplan and scan check
+
+set block_name suleja_jd
+source flow/$block_name/setup.tcl
+
+# Take the placed database unless FLOW_DB names another
+set database [expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "$build_dir/place.odb"}]
+set failures 0
+
+proc check {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "check_floorplan: ok    $message"
+    } else {
+        puts "check_floorplan: FAIL  $message"
+        incr failures
+    }
+}
+
+proc boxes_overlap {first second} {
+    return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Read the database and the floorplan record
+if {![file exists $database]} {
+    puts "check_floorplan: FAIL  no database $database"
+    exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set record_path $build_dir/reports/floorplan_target.txt
+if {![file exists $record_path]} {
+    puts "check_floorplan: FAIL  no floorplan record $record_path"
+    exit 1
+}
+set channel [open $record_path r]
+array set record [regsub -all {\n} [read $channel] " "]
+close $channel
+puts "check_floorplan: reading $database"
+
+# Check the settings against the targets
+check {$utilization == 0.52} "flow utilization setting $utilization is the 52% target"
+check {$aspect_ratio == 1.6} "flow aspect setting $aspect_ratio is the 1.6 target"
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+lassign $signal_layers bottom_layer top_layer
+check {$top_layer eq "Metal5" && [lsearch $layer_order $bottom_layer] >= 0 && [lsearch $layer_order $bottom_layer] <= 4} \
+    "signal routing layers $bottom_layer to $top_layer lie within Metal1 to Metal5 and end on Metal5"
+
+# Check the core size
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_area [expr {$core_width * $core_height}]
+set synthesized [expr {$record(logic_area_um2) / $core_area}]
+check {abs($synthesized - 0.52) <= 0.01} [format "utilization of the synthesized netlist %.1f%% within 1 point of 52%%" [expr {100 * $synthesized}]]
+set aspect [expr {$core_width / $core_height}]
+check {abs($aspect - 1.6) <= 0.05} [format "core %.1f x %.1f um, aspect %.3f within 0.05 of 1.6" $core_width $core_height $aspect]
+
+# Measure the placed utilization
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {![$inst isPlaced]} { incr unplaced }
+    set name [$master getName]
+    if {[regexp {^sg13g2_s?df} $name]} { incr flops }
+    if {[regexp {^sg13g2_sdf} $name]} { incr scan_flops }
+}
+puts [format "check_floorplan: placed utilization %.1f%% (cells %.0f um2, macros %.0f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+check {$unplaced == 0} "every instance is placed ($unplaced unplaced)"
+
+# Collect the hard placement blockages
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend keep_outs [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc kept_out {left bottom right top} {
+    global keep_outs
+    foreach box $keep_outs {
+        lassign $box box_left box_bottom box_right box_top
+        if {$box_left <= $left + 0.5 && $box_bottom <= $bottom + 0.5 && $box_right >= $right - 0.5 && $box_top >= $top - 0.5} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Expected macro columns, north to south
+set columns {
+    west {u_smp0 R0 shared u_smp1 MX lone u_rsp MX back u_gen0 R0 shared u_gen1 MX end}
+    east {u_fb0 R0 shared u_fb1 MX back u_fb2 R0 shared u_fb3 MX lone u_fft MX end}
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+check {[llength $macros] == 10} "ten macros ([llength $macros] found)"
+
+# Check each column's macros, orientations and channels
+foreach {side stack} $columns {
+    set previous ""
+    foreach {unit orientation gap} $stack {
+        set found {}
+        foreach inst $macros {
+            if {[string match "$unit\[./\]*" [$inst getName]]} { lappend found $inst }
+        }
+        if {[llength $found] != 1} {
+            check 0 "$unit has one macro ([llength $found] found)"
+            set previous ""
+            continue
+        }
+        set inst [lindex $found 0]
+        set box [$inst getBBox]
+        set left [microns [$box xMin]]
+        set right [microns [$box xMax]]
+        set bottom [microns [$box yMin]]
+        set top [microns [$box yMax]]
+        set flush [expr {$side eq "west" ? abs($left - $core_left) : abs($right - $core_right)}]
+        check {$flush < 0.5} [format "%s is flush with the %s core edge (%.2f um off)" $unit $side $flush]
+        check {[$inst getOrient] eq $orientation} "$unit is $orientation ([$inst getOrient])"
+        check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$unit is fixed ([$inst getPlacementStatus])"
+        check {$bottom >= $core_bottom - 0.01 && $top <= $core_top + 0.01} "$unit lies inside the core"
+        if {$previous ne ""} {
+            lassign $previous above_unit above_bottom above_gap
+            set space [expr {$above_bottom - $top}]
+            switch -- $above_gap {
+                shared { check {abs($space - $shared_channel) < 1.0 && $shared_channel == 150.0} [format "%s and %s share a 150 um channel (%.2f um)" $above_unit $unit $space] }
+                lone { check {$space >= 99.0 && $space <= 151.0} [format "%s faces a 100 to 150 um channel alone (%.2f um)" $unit $space] }
+                back {
+                    check {abs($space - 20.0) < 1.0} [format "%s and %s stand 20 um back to back (%.2f um)" $above_unit $unit $space]
+                    check {[kept_out $left $top $right $above_bottom]} "the gap between $above_unit and $unit is kept out"
+                }
+            }
+        }
+        set previous [list $unit $bottom $gap]
+        if {$orientation ne "" && ![info exists column_top($side)]} { set column_top($side) $top }
+        set column_bottom($side) $bottom
+        set column_edge($side) [expr {$side eq "west" ? $right : $left}]
+    }
+}
+
+# Check the strips between the columns and the centre band
+foreach side {west east} {
+    if {![info exists column_edge($side)]} continue
+    set edge $column_edge($side)
+    set strip [expr {$side eq "west" ? [list $edge [expr {$edge + 40.0}]] : [list [expr {$edge - 40.0}] $edge]}]
+    check {[kept_out [lindex $strip 0] $column_bottom($side) [lindex $strip 1] $column_top($side)]} \
+        "the 40 um strip beside the $side column is kept out"
+}
+
+# Check that macros overlap nothing
+set overlaps 0
+foreach first $macros {
+    foreach second $macros {
+        if {$first eq $second} continue
+        if {[boxes_overlap [$first getBBox] [$second getBBox]]} { incr overlaps }
+    }
+}
+check {$overlaps == 0} "macros do not overlap ($overlaps pairs)"
+
+# Check the halos
+set rows_under_macros 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $macros {
+        if {[boxes_overlap $row_box [$inst getBBox]]} { incr rows_under_macros }
+    }
+}
+check {$rows_under_macros == 0} "no row runs under a macro ($rows_under_macros found)"
+
+# Check the pin sides
+set expected_sides {
+    {smp_*} left
+    {est_*} left
+    {sym_*} right
+    {apb_*} top
+    {core_clk core_rst_n test_mode scan_en scan_in* scan_out*} bottom
+}
+set die [$block getDieArea]
+foreach {patterns side} $expected_sides {
+    set wrong {}
+    set count 0
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set matched 1 }
+        }
+        if {!$matched} continue
+        incr count
+        set pin_box [$term getBBox]
+        switch -- $side {
+            left { set on_side [expr {[$pin_box xMin] == [$die xMin]}] }
+            right { set on_side [expr {[$pin_box xMax] == [$die xMax]}] }
+            top { set on_side [expr {[$pin_box yMax] == [$die yMax]}] }
+            bottom { set on_side [expr {[$pin_box yMin] == [$die yMin]}] }
+        }
+        if {!$on_side} { lappend wrong $name }
+    }
+    check {$count > 0 && [llength $wrong] == 0} "$count pins of $patterns on the $side edge ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
+}
+
+# Check pin layers
+set high_pins {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[lsearch $layer_order $layer] > 4} { lappend high_pins [$term getName] }
+        }
+    }
+}
+check {[llength $high_pins] == 0} "signal pins lie on Metal1 to Metal5 ([llength $high_pins] above)"
+
+# Check the scan flops
+check {$flops > 0 && $scan_flops == $flops} "every flop is a scan flop ($scan_flops of $flops)"
+
+# Trace the chains once they are stitched
+proc next_scan_flop {net} {
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $seen} continue
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return $inst }
+            set master [$inst getMaster]
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+                }
+            }
+        }
+    }
+    return ""
+}
+set stitched 0
+set lengths {}
+for {set index 0} {$index < 8} {incr index} {
+    set term [$block findBTerm "scan_in\[$index\]"]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        check 0 "scan_in\[$index\] exists"
+        continue
+    }
+    set flop [next_scan_flop [$term getNet]]
+    if {$flop eq ""} continue
+    set stitched 1
+    set length 0
+    set visited {}
+    while {$flop ne "" && $flop ni $visited} {
+        lappend visited $flop
+        incr length
+        set flop [next_scan_flop [[$flop findITerm Q] getNet]]
+    }
+    lappend lengths $length
+}
+if {$stitched} {
+    set total [expr [join $lengths +]]
+    check {[llength $lengths] == 8} "eight chains stitched ([llength $lengths] found)"
+    check {$total == $scan_flops} "the chains hold every scan flop ($total of $scan_flops)"
+    check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains are balanced ($lengths)"
+} else {
+    puts "check_floorplan: note  scan chains are not stitched yet, so chain count and balance are not judged"
+}
+
+if {$failures > 0} {
+    puts "check_floorplan: FAIL, $failures failed"
+    exit 1
+}
+puts "check_floorplan: PASS"
