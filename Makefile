@@ -84,7 +84,7 @@ unit:
 	@failed=0; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$(dirname $$test)); \
 	  echo "unit: $$name"; \
-	  if bash $$test > build/unit/$$name.log 2>&1; then tail -1 build/unit/$$name.log; \
+	  if bash $$test > build/unit/$$name.log 2>&1; then grep -E '[0-9]+ passed' build/unit/$$name.log | tail -1; \
 	  else tail -5 build/unit/$$name.log; echo "unit: $$name FAILED"; failed=1; fi; \
 	done; test $$failed = 0
 

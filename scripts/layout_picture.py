@@ -33,6 +33,14 @@ def main():
     view = lay.LayoutView()
     view.load_layout(def_file, options, True)
     view.max_hier()
+
+    # Hide the power straps so that cells and macros show
+    layer = view.begin_layers()
+    while not layer.at_end():
+        name = layer.current().source_name if hasattr(layer.current(), "source_name") else layer.current().source
+        if "TopMetal" in name or "Metal5" in name or "Metal4" in name:
+            layer.current().visible = False
+        layer.next()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
