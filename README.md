@@ -13,7 +13,7 @@ band and the channels between macros.
 ## Targets and results
 
 Figures come from commit 08bdf3a unless a row says otherwise. "Bench" is `signoff run signoff/suleja_jd.toml --only
-lock,design,bench`, "mutants" is `--only mutants`, and P4 is the placement run in `runs/runs.rst`.
+lock,design,bench`, "mutants" is `--only mutants`, and P4 is a placement run in the table of runs.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -42,13 +42,14 @@ the unit tests, the flow through placement with its floorplan and scan check, an
 
 Open, with their figures in `signoff/pending`:
 
-- A trial global route overflows 3,572 times, mostly over the east macro column (`runs/global-route-trial.rst`).
+- A trial global route overflows 3,572 times, mostly over the east macro column (run record "Global route trial after placement").
 - The 16-code two-path slot has 37 wrong decision components at two Schur steps, which the cycle budget allows.
 - The midamble case meets its 1-LSB bound only in the first decided block of each field.
 - Scan chains are not stitched, and clock tree, routing, hold, power, IR drop, DRC and LVS have not run.
 - The design is about twice its planned cell count (specification, section Size), and RTL freeze is not declared.
 
-The reference model needs Python 3 with NumPy, which this machine provides. Icarus Verilog cannot read the kit's full
+The job table `rtl/jd_job_table.sv` is the one generated RTL file: `model/make_job_table.py` writes it from the
+reference model's job program, and `make cases` checks that it is current. The reference model needs Python 3 with NumPy, which this machine provides. Icarus Verilog cannot read the kit's full
 cell library, so unit tests that run in Icarus copy the clock gate cell's model into `build/` at run time.
 
 ## Using the repository
