@@ -22,7 +22,7 @@ lock,design,bench`, "mutants" is `--only mutants`, and P4 is a placement run in 
 | Full-load slot, four lanes | at most 30,000 cycles | 29,734 cycles (`bench_slot_cycles`) | bench, workload run |
 | Decision loop | at most 5 cycles | 3 cycles | `tests/unit/jd_feedback/run.sh` |
 | Bench runs | all pass | 12 of 12 | bench |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | mutants |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | mutants |
 | Starting utilization | 52% | 52.1% at floorplan, 57.4% placed | run P4 |
 | Aspect ratio | about 1.6 | 1.60 (core 2,615.5 by 1,636.7 um) | run P4 |
 | Cells | planned 32,000 | about 65,000 logic cells (70,160 with buffers) at synthesis | run P4 |
