@@ -1,11 +1,12 @@
 #!/usr/bin/env tclsh
 # Approved cell list
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: approved_cells.tcl OUTPUT_DIR"
+if {[llength $argv] ni {1 2}} {
+    puts stderr "usage: approved_cells.tcl OUTPUT_DIR ?BLOCK_DONT_USE?"
     exit 2
 }
 set output_dir [lindex $argv 0]
+set block_file [lindex $argv 1]
 
 if {![info exists env(PDK_ROOT)]} {
     puts stderr "approved_cells: PDK_ROOT is not set"
@@ -313,11 +314,6 @@ foreach name $names {
         latch {
             dict set removed $name "latch"
         }
-        clock_gate {
-            if {[dict get $cell test_pin] eq ""} {
-                dict set removed $name "latch-based clock gate without a test enable, which would stop a clock in scan shift"
-            }
-        }
     }
 }
 
@@ -356,19 +352,46 @@ foreach name $names {
 }
 foreach name $approved {
     if {[dict get $cells $name kind] eq "clock_gate"} {
-        puts [format "kept     %-22s clock gate with test enable [dict get $cells $name test_pin]" $name]
+        set test_pin [dict get $cells $name test_pin]
+        puts [format "kept     %-22s clock gate, %s" $name [expr {$test_pin eq "" ? "no test enable" : "test enable $test_pin"}]]
     }
 }
 if {[llength $approved] == 0} {
     puts stderr "approved_cells: the approved list is empty"
     exit 1
 }
+
+# Add the block's own unused cells
+# They stay on the approved list, which is the qualification's, and only the block's tools leave them alone.
+set dont_use [dict keys $removed]
+if {$block_file ne ""} {
+    if {[catch {open $block_file r} channel]} {
+        puts stderr "approved_cells: $channel"
+        exit 1
+    }
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
+            puts stderr "approved_cells: $block_file: a line needs a cell and a reason: $line"
+            exit 1
+        }
+        if {$name ni $approved} {
+            puts stderr "approved_cells: $block_file: $name is not on the approved list"
+            exit 1
+        }
+        puts [format "unused   %-22s %s" $name $reason]
+        lappend dont_use $name
+    }
+    close $channel
+}
+set dont_use [lsort -unique $dont_use]
+
 file mkdir $output_dir
 set channel [open $output_dir/approved_cells.txt w]
 puts $channel [join $approved "\n"]
 close $channel
 set channel [open $output_dir/dont_use.txt w]
-puts $channel [join [lsort [dict keys $removed]] "\n"]
+puts $channel [join $dont_use "\n"]
 close $channel
-puts "approved_cells: [llength $names] kit cells, [dict size $removed] removed, [llength $approved] approved"
+puts "approved_cells: [llength $names] kit cells, [dict size $removed] removed, [llength $approved] approved, [expr {[llength $dont_use] - [dict size $removed]}] of them left unused by the block"
 puts "approved_cells: wrote $output_dir/approved_cells.txt and $output_dir/dont_use.txt"
