@@ -38,10 +38,10 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
 
 $(FLOW_BUILD)/cells.stamp: flow-force
-	$(call flow_stamp,scripts/approved_cells.tcl $(KIT_LIBERTY))
+	$(call flow_stamp,scripts/approved_cells.tcl flow/$(FLOW_BLOCK)/dont_use.txt $(KIT_LIBERTY))
 
 $(FLOW_BUILD)/approved_cells.txt: $(FLOW_BUILD)/cells.stamp
-	tclsh scripts/approved_cells.tcl $(FLOW_BUILD)
+	tclsh scripts/approved_cells.tcl $(FLOW_BUILD) flow/$(FLOW_BLOCK)/dont_use.txt
 
 $(FLOW_BUILD)/synth.stamp: $(FLOW_BUILD)/approved_cells.txt flow-force
 	@test -n "$(strip $(RTL_FILES))" || { echo "flow: no RTL files, design.json lists none"; exit 1; }
