@@ -322,33 +322,6 @@ module jd_lane (
   end
 
   // Accumulate stage
-  function automatic logic [ACC-1:0] add40(
-    input logic [ACC-1:0] x,
-    input logic [ACC-1:0] y
-  );
-    logic [ACC-1:0] g;
-    logic [ACC-1:0] p;
-    logic [ACC-1:0] gn;
-    logic [ACC-1:0] pn;
-    logic [ACC-1:0] carry;
-    g = x & y;
-    p = x ^ y;
-    for (int span = 1; span < ACC; span = span * 2) begin
-      gn = g;
-      pn = p;
-      for (int i = 0; i < ACC; i++) begin
-        if ((i / span) % 2 == 1) begin
-          gn[i] = g[i] | (p[i] & g[(i / span) * span - 1]);
-          pn[i] = p[i] & p[(i / span) * span - 1];
-        end
-      end
-      g = gn;
-      p = pn;
-    end
-    carry = {g[ACC-2:0], 1'b0};
-    return x ^ y ^ carry;
-  endfunction
-
   // Fold the tree bias into two rows: s + c - 2^24
   function automatic logic [1:0][ACC-1:0] unbias(
     input logic [TREE-1:0] s,
@@ -392,9 +365,27 @@ module jd_lane (
     add_y_re = ((start_re & term_x_re) | (term_y_re & (start_re ^ term_x_re))) << 1;
     add_x_im = start_im ^ term_x_im ^ term_y_im;
     add_y_im = ((start_im & term_x_im) | (term_y_im & (start_im ^ term_x_im))) << 1;
-    next_re = add40(add_x_re, add_y_re);
-    next_im = add40(add_x_im, add_y_im);
   end
+
+  // Add the accumulator rows
+  // The adders are modules of their own, so that synthesis keeps their prefix carry network.
+  jd_feedback_adder #(
+    .WIDTH (ACC)
+  ) u_adder_re (
+    .a        (add_x_re),
+    .b        (add_y_re),
+    .carry_in (1'b0),
+    .sum      (next_re)
+  );
+
+  jd_feedback_adder #(
+    .WIDTH (ACC)
+  ) u_adder_im (
+    .a        (add_x_im),
+    .b        (add_y_im),
+    .carry_in (1'b0),
+    .sum      (next_im)
+  );
 
   logic           f_noise;
   logic           f_unit;

@@ -78,7 +78,10 @@ memory_map
 opt -full -keepdc
 techmap
 opt -fast -keepdc
-abc
+# Leave the prefix adders out of the generic ABC pass
+# That pass rewrites a parallel-prefix carry network into a ripple of nand2b cells, 42 in a row on the lane
+# accumulators (run F8: -0.10 ns after routing). The liberty mapping below still maps and sizes them.
+abc =* {jd_feedback_adder$*} %d
 opt -fast -keepdc
 hierarchy -check
 check

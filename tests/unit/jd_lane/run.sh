@@ -9,7 +9,7 @@ rtl=${RTL_DIR:-$root/rtl}
 seed=${SEED:-1}
 out=${OUT_DIR:-$root/build/engine/$name}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sources=("$here/tb_$name.sv" "$rtl/jd_lane.sv" "$rtl/jd_clock_gate.sv")
+sources=("$here/tb_$name.sv" "$rtl/jd_lane.sv" "$rtl/jd_feedback_adder.sv" "$rtl/jd_clock_gate.sv")
 
 mkdir -p "$out"
 for file in "${sources[@]}" "$cells/sg13g2_stdcell.v"; do

@@ -11,7 +11,7 @@ seed=${SEED:-1}
 out=${OUT_DIR:-$root/build/engine/$name}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sources=("$here/tb_$name.sv" "$rtl/jd_lane_array.sv" "$rtl/jd_job_table.sv" "$rtl/jd_lane.sv" "$rtl/jd_rsqrt.sv"
+sources=("$here/tb_$name.sv" "$rtl/jd_lane_array.sv" "$rtl/jd_job_table.sv" "$rtl/jd_lane.sv" "$rtl/jd_feedback_adder.sv" "$rtl/jd_rsqrt.sv"
          "$rtl/jd_clock_gate.sv" "$rtl/jd_sram_512x64.sv" "$rtl/jd_sram_256x64.sv"
          "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$macros/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
          "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v")

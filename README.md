@@ -62,8 +62,10 @@ The design is signed off at release 1.1 (run F8). RTL freeze is declared at comm
 2,599.68 by 1,629.18 um and the die of 2,619.68 by 1,649.18 um (4,320,324 um2) that 52% utilization gave on that
 netlist; the flow keeps this outline (`frozen_core` in the block's setup), and the locked limits hold it as the
 `die_area_um2` goal. RTL changes after freeze need a reason from a report, a review finding or a failing test: commit
-98f38f5 gives the lane array's segment reads a defined value at the unused index 3, and commit 60d6edd takes the
-floor comparison of the reciprocal square root off its seed path after run F7 missed setup there.
+98f38f5 gives the lane array's segment reads a defined value at the unused index 3, commit 60d6edd takes the
+floor comparison of the reciprocal square root off its seed path after run F7 missed setup there, and this change
+builds the lane accumulators from prefix adders that synthesis keeps, because lane 3's accumulator was the flow's
+worst path after routing in run F8 (run record "Full pass F8 (release 1.1)", section The lane accumulator).
 
 Closed in run F8, since run F7:
 
