@@ -179,7 +179,7 @@ picture: $(FLOW_BUILD)/place.odb
 SIGNOFF_OUT := build/signoff/$(FLOW_BLOCK)
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
-OWN_CHECKS := own-cells own-floorplan own-loop own-clock-tree reset-sim scan-sim
+OWN_CHECKS := own-cells own-floorplan own-loop own-clock-tree own-timing-revisions reset-sim scan-sim
 
 .PHONY: own-checks clock-tree $(OWN_CHECKS)
 
@@ -204,6 +204,15 @@ own-loop:
 own-clock-tree: $(FLOW_BUILD)/final.odb
 	FLOW_DB=$(FLOW_BUILD)/final.odb FLOW_SDC=constraints/$(FLOW_BLOCK)_func.sdc FLOW_SPEF=$(SIGNOFF_SPEF) \
 	  $(FLOW_OPENROAD) scripts/report_clock_tree.tcl
+
+# Setup and hold on the flow platform's cell Liberty (revision 0.1.3), as the command times, and on the kit's (0.1.4),
+# as the chip integrator times, from the command's own parasitics
+TIMING_DATA_MAX_TRANSITION ?= 1.0
+
+own-timing-revisions: $(FLOW_BUILD)/final.odb
+	@test -d $(SIGNOFF_SPEF) || { echo "timing_revisions: FAIL  no sign-off parasitics in $(SIGNOFF_SPEF)"; exit 1; }
+	FLOW_DB=$(FLOW_BUILD)/final.odb TIMING_SPEF_DIR=$(SIGNOFF_SPEF) TIMING_DIR=build/checks/timing_revisions \
+	  TIMING_DATA_MAX_TRANSITION=$(TIMING_DATA_MAX_TRANSITION) bash scripts/timing_revisions.sh
 
 clock-tree: $(FLOW_BUILD)/cts.odb
 	FLOW_DB=$< FLOW_SDC=constraints/$(FLOW_BLOCK)_func.sdc $(FLOW_OPENROAD) scripts/report_clock_tree.tcl
