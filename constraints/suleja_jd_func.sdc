@@ -28,6 +28,11 @@ set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Data transitions
+# Transitions stay under the cells' 1.263 ns table point, so that no delay or setup time is read from the coarse top
+# interval of the tables that ends at the Liberty limit of 2.507 ns. Clock nets stay far below it.
+set_max_transition 1.0 [current_design]
+
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
