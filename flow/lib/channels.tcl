@@ -148,3 +148,110 @@ proc split_channel_nets {buffer_name prefix mouth_offset} {
     }
     puts "flow: $split_nets nets reached several channels of one column, $buffers channel buffers added"
 }
+
+# Move logic across a macro into the channel of its loads
+# The global placer spills logic out of a full channel into the next one of the column, on the far side of a macro
+# from its loads (run F8: 19 of the response bank's 64 write-data selects in W1, under their registers in W2), and
+# the net then runs out to the centre band and back. A cell whose loads all lie in another channel of its column moves
+# to their centre, together with the cells of its own channel that feed only it. The group moves only when every
+# other input comes from the centre band, from the loads' channel or from a buffer of a broadcast net, so that no
+# other input is pulled across a macro.
+proc pull_into_load_channels {} {
+    set block [ord::get_db_block]
+    set columns [channel_columns]
+    set slots [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        dict set slots $inst [channel_slot $columns [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    set groups 0
+    set moved 0
+    dict for {inst slot} $slots {
+        if {$slot eq ""} continue
+
+        # Find the one channel of the loads
+        set load_slots {}
+        set load_x 0.0
+        set load_y 0.0
+        set loads 0
+        set usable 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+                set usable 0
+                break
+            }
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                lassign [$load getAvgXY] found x y
+                lappend load_slots [channel_slot $columns $x $y]
+                set load_x [expr {$load_x + $x}]
+                set load_y [expr {$load_y + $y}]
+                incr loads
+            }
+        }
+        set load_slots [lsort -unique $load_slots]
+        if {!$usable || $loads == 0 || [llength $load_slots] != 1} continue
+        set target [lindex $load_slots 0]
+        if {$target eq "" || $target eq $slot || [lindex [split $target /] 0] ne [lindex [split $slot /] 0]} continue
+
+        # Gather the cells of this channel that feed only the group
+        set group [list $inst]
+        set inputs {}
+        for {set index 0} {$index < [llength $group]} {incr index} {
+            foreach iterm [[lindex $group $index] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]] > 0} {
+                    set usable 0
+                    break
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set source [$driver getInst]
+                if {[lsearch -exact $group $source] >= 0} continue
+                set feeds_group 1
+                foreach load [$net getITerms] {
+                    if {$load ne $driver && [lsearch -exact $group [$load getInst]] < 0} {
+                        set feeds_group 0
+                    }
+                }
+                if {$feeds_group && [dict exists $slots $source] && [dict get $slots $source] eq $slot} {
+                    lappend group $source
+                } else {
+                    lappend inputs $source
+                }
+            }
+            if {!$usable} break
+        }
+        if {!$usable} continue
+        foreach source $inputs {
+            if {[[$source getMaster] isBlock]} continue
+            set source_slot [expr {[dict exists $slots $source] ? [dict get $slots $source] : "fixed"}]
+            if {$source_slot in [list "" $target]} continue
+            # A buffer of a broadcast net may stay behind, since its net is branched at the channel mouths below
+            if {$source_slot eq $slot && [string match sg13g2_buf_* [[$source getMaster] getName]] \
+                    && [llength [[[$source findITerm A] getNet] getBTerms]] == 0} continue
+            set usable 0
+            break
+        }
+        if {!$usable} continue
+
+        # Move the group to the loads' centre
+        set x [expr {round($load_x / $loads)}]
+        set y [expr {round($load_y / $loads)}]
+        foreach member $group {
+            $member setLocation $x $y
+            dict set slots $member $target
+            incr moved
+        }
+        incr groups
+    }
+    puts "flow: moved $groups groups of $moved cells into the channel of their loads"
+}

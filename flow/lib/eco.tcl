@@ -90,21 +90,23 @@ proc net_pins {} {
     return $pins
 }
 
-# Buffer every data driver whose net breaks its slew or capacitance limit at slow
+# Buffer every data driver whose net breaks its slew or capacitance limit at slow on either revision
 # insert_buffer crashes unless it is given base names for the new cell and net, and the two must differ, since
 # write_spef maps cells and nets in one name space and a reader then finds no pins on the net.
 proc buffer_drivers {} {
-    global build_dir eco_driver_buffer
+    global build_dir eco_driver_buffer setup_corners
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set report $build_dir/reports/eco_drivers.rpt
-    report_check_types -max_slew -max_capacitance -violators -corner slow > $report
-    set misses [violators $report]
     set drivers [dict create]
-    foreach pin [concat [dict get $misses slew] [dict get $misses capacitance]] {
-        set net [get_nets -of_objects [get_pins $pin]]
-        set driver [[sta::sta_to_db_net $net] getFirstOutput]
-        if {$driver eq "NULL" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-        dict set drivers $driver $net
+    foreach corner $setup_corners {
+        set report $build_dir/reports/eco_drivers_$corner.rpt
+        report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+        set misses [violators $report]
+        foreach pin [concat [dict get $misses slew] [dict get $misses capacitance]] {
+            set net [get_nets -of_objects [get_pins $pin]]
+            set driver [[sta::sta_to_db_net $net] getFirstOutput]
+            if {$driver eq "NULL" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+            dict set drivers $driver $net
+        }
     }
     foreach {driver net} $drivers {
         lassign [$driver getAvgXY] found x y
@@ -148,12 +150,20 @@ set pins_before [net_pins]
 remove_rebuffer_runs $eco_chain_length
 report_eco_step chains
 
-# Whether any corner misses setup or hold on the wires read last
-proc timing_missed {} {
-    global corners
+# Whether any corner misses setup, hold, slew, capacitance or fanout on the wires read last
+# Run F9 ended its one round with setup and hold met and 5 slew, 2 capacitance and 1 fanout misses.
+proc limits_missed {} {
+    global build_dir corners
     foreach corner $corners {
         if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 0} {
             return 1
+        }
+        set report $build_dir/reports/eco_limits_$corner.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $report
+        dict for {check pins} [violators $report] {
+            if {[llength $pins] > 0} {
+                return 1
+            }
         }
     }
     return 0
@@ -162,10 +172,10 @@ proc timing_missed {} {
 # Repair rounds
 # Each round repairs on the extracted wires, reroutes the nets that it changed and extracts again. Run F5 had one
 # round: its repair read -0.330 ns with the changed nets on placement estimates and -1.890 ns once they were routed
-# and extracted, so a further round starts from the wires that the router really laid.
+# and extracted, so a further round starts from the wires that the router really laid, while any limit is missed.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
-        if {![timing_missed]} break
+        if {![limits_missed]} break
         set places_before [cell_places]
         set pins_before [net_pins]
     }
@@ -196,7 +206,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     buffer_drivers
     report_eco_step driver_buffers
 
-    # Repair setup at slow
+    # Repair setup at slow on both revisions
     # Rebuffering strung 43 buf_1 in a row on one accumulator path and left it 0.8 ns short, so setup is repaired by
     # sizing, pin swaps, cloning and load splitting. Buffer removal would merge nets, which the incremental global
     # route cannot do for routed nets.

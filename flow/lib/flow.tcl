@@ -11,7 +11,7 @@ proc flow_fail {message} {
 
 # Read the kit's views for every corner
 proc read_views {} {
-    global tech_lef cell_lef kit_dir macro_masters corners corner_names macro_corner_names
+    global tech_lef cell_lef kit_dir macro_masters corners corner_names macro_corner_names cell_lib_dir
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $macro_masters {
@@ -19,7 +19,11 @@ proc read_views {} {
     }
     define_corners {*}$corners
     foreach corner $corners {
-        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_names($corner).lib
+        set cell_lib $cell_lib_dir($corner)/sg13g2_stdcell_$corner_names($corner).lib
+        if {![file readable $cell_lib]} {
+            flow_fail "no Liberty file $cell_lib for corner $corner"
+        }
+        read_liberty -corner $corner $cell_lib
         foreach master $macro_masters {
             read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$macro_corner_names($corner).lib
         }
@@ -255,8 +259,8 @@ proc report_stage {stage {timing 1}} {
         $stage [dict get $figures cells] [dict get $figures cell_area] [dict get $figures macro_area] \
         [expr {100.0 * [dict get $figures utilization]}]]
     if {$timing} {
-        set wns [worst_slack -corner slow -max]
-        set tns [total_negative_slack -corner slow -max]
+        set wns [worst_slack -max]
+        set tns [total_negative_slack -max]
         append line [format "  WNS %.3f ns  TNS %.2f ns" [expr {min($wns, 0.0)}] $tns]
     }
     append line [format "  time %d s" [expr {[clock seconds] - $stage_started}]]

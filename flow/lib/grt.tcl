@@ -68,8 +68,10 @@ check_antennas -report_file $build_dir/reports/grt_antennas.rpt
 
 # Report global-route timing
 estimate_parasitics -global_routing
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/grt_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/grt_hold.rpt
+foreach corner $corners {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/grt_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/grt_hold_$corner.rpt
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_stage grt

@@ -29,6 +29,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# Pull spilled logic back to its loads
+source flow/lib/channels.tcl
+pull_into_load_channels
+
 # Stitch the scan chains by location
 source flow/lib/scan.tcl
 stitch_scan_chains $scan_chains $scan_band_height sg13g2_buf_2 $build_dir/reports/scan_chains.txt
@@ -39,7 +43,6 @@ report_stage global_place
 repair_design
 
 # Branch nets at the channel mouths
-source flow/lib/channels.tcl
 split_channel_nets sg13g2_buf_4 place_channel [expr {$band_gap + 5.0}]
 
 # Repair setup by sizing and pin swaps
@@ -54,9 +57,11 @@ check_legal
 check_supplies
 estimate_parasitics -placement
 
-# Report placed timing at the slow corner
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_setup.rpt
-report_checks -corner slow -path_delay max -group_path_count 1
+# Report placed timing at slow on both revisions
+foreach corner $setup_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_setup_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 1
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_stage place

@@ -13,8 +13,8 @@ set eco_hold_margin 0.1
 set eco_max_buffer_percent 6
 set eco_driver_buffer sg13g2_buf_8
 set eco_chain_length 4
-# Rounds of repair, routing and extraction, while setup or hold is missed at any corner
-set eco_rounds 2
+# Rounds of repair, routing and extraction, while setup, hold or an electrical limit is missed at any corner
+set eco_rounds 3
 
 # Antennas
 set eco_diode sg13g2_antennanp

@@ -10,11 +10,25 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set corners {slow fast}
+# Every timing stage reads each corner on both revisions of the standard-cell Liberty and repairs to the worse. The
+# kit ships revision 0.1.4, which a chip integrator times with, and the flow platform 0.1.3, which sign-off reads.
+# Eleven cells differ in their tables, and in run F8 the routed block read -0.107 ns at slow on 0.1.4 where
+# sign-off read +0.187 ns on 0.1.3.
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set corners {slow fast slow_r013 fast_r013}
+set setup_corners {slow slow_r013}
 set corner_names(slow) slow_1p08V_125C
 set corner_names(fast) fast_1p32V_m40C
+set corner_names(slow_r013) slow_1p08V_125C
+set corner_names(fast_r013) fast_1p32V_m40C
 set macro_corner_names(slow) slow_1p08V_125C
 set macro_corner_names(fast) fast_1p32V_m55C
+set macro_corner_names(slow_r013) slow_1p08V_125C
+set macro_corner_names(fast_r013) fast_1p32V_m55C
+set cell_lib_dir(slow) $kit_dir/sg13g2_stdcell/lib
+set cell_lib_dir(fast) $kit_dir/sg13g2_stdcell/lib
+set cell_lib_dir(slow_r013) $platform_lib_dir
+set cell_lib_dir(fast_r013) $platform_lib_dir
 
 # Constraints
 set func_sdc constraints/suleja_jd_func.sdc
@@ -70,6 +84,12 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
 set hold_margin 0.05
+# Registers on port paths farther than this from the mean arrival at slow are moved to another level of their tree
+# or delayed. A sg13g2_buf_16 with its wire adds about 0.25 ns at slow, and a sg13g2_buf_4 stage about 0.13 ns.
+set port_register_spread 0.3
+set port_buffer_delay 0.25
+set port_delay_buffer sg13g2_buf_4
+set port_delay_step 0.13
 # The early SRAM branch: sg13g2_buf_16 at most 800 um apart on a path of its own for each macro. On run F4's
 # placement a buffer every 600, 800 and 1,000 um brought the farthest macro to 1.37, 1.33 and 1.32 ns at slow, and
 # sg13g2_buf_8 every 450 um to 1.68 ns.
@@ -93,12 +113,12 @@ set signal_wire_rc {2.05e-3 1.783e-4}
 # by 1.08, -2.152 ns (-131.5 ns) by 1.12, and extraction -2.412 ns (-103.2 ns), so they are scaled by 1.1.
 set placement_wire_scale 1.1
 # Sign-off scales the kit's nominal capacitance by the spread of its other rule sets, 1.12 at slow and 0.88 at fast
-set wire_cap_scale {slow 1.12 fast 0.88}
+set wire_cap_scale {slow 1.12 fast 0.88 slow_r013 1.12 fast_r013 0.88}
 # Clock wires as run F4's sign-off extraction read them, in kohm and pF per um at each corner
 # The stock clock estimate suits short leaves on Metal2 and Metal3. Run F4's sign-off extraction gave the long clock
 # nets, routed mostly on Metal4 and Metal5, under a third of its resistance and a third more capacitance, so the
 # estimate after the tree read the SRAM lead 0.19 ns too high and hold repair stopped short of the real misses.
-set clock_wire_rc {slow {1.2e-3 1.9e-4} fast {1.2e-3 1.5e-4}}
+set clock_wire_rc {slow {1.2e-3 1.9e-4} fast {1.2e-3 1.5e-4} slow_r013 {1.2e-3 1.9e-4} fast_r013 {1.2e-3 1.5e-4}}
 
 # Routing
 # Metal3 at 0.4 and Metal5 at 0.05 give the channel mouths the horizontal room that global routing needs with the
