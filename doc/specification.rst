@@ -497,6 +497,26 @@ channel's loads. Every macro of a column has the same pin order, so the placer p
 another in several channels, and without the branch buffers the net would cross the macros between them, where no
 vertical layer is free.
 
+The global placer also spills logic out of a full channel into the next channel of its column, on the far side of a
+macro from its loads, since its wire model does not see the macros. In run F8, 19 of the 64 write-data selects of the
+response bank (``u_lane_array`` bank 2) sat in W1 under ``u_gen0``, while the registers that they feed stand in W2
+above ``u_rsp``, so each select's output ran out to the centre band and back, about 1.2 mm through channel buffers.
+This was the worst path at placement (-1.415 ns) and at sign-off (+0.187 ns at slow, 1.93 ns in one
+``sg13g2_o21ai_1`` driving 161 fF). After global placement, a cell whose loads all lie in one other channel of its
+column is therefore moved to their centre, together with the cells of its own channel that feed only it. The group
+moves only when each of its other inputs comes from the centre band, from the loads' channel or from a buffer of a
+broadcast net, whose net is then branched at the channel mouth. On run F8's netlist this moved 480 cells in 213
+groups and left 5 of the response bank's selects in W1 (trial P5, run record "Placement trials for release 1.2").
+
+Registers on port paths are held near the mean clock arrival, since the port budgets count from it and sign-off allows
+a register on a port path 0.5 ns from it. After the tree is built, registers on port paths more than 0.3 ns later
+than the mean at slow, on the estimate after the tree, move to new ``sg13g2_buf_16``, at most eight to a buffer, fed
+from the level of their tree that arrives nearest the mean less 0.25 ns. One more than 0.3 ns early gets
+``sg13g2_buf_4`` stages in front of its clock pin. The change is kept only where the spread narrows, since a new branch
+loads its level and slows the registers below it as well. In run F9 ``u_response_builder.ring[628]``, at the end of
+the gated tree that spans W2, arrived 0.767 ns after the mean at slow on the sign-off extraction. On run F8's clock
+tree the step moved 19 symbol-port registers to two buffers and narrowed the estimated spread from 0.498 to 0.396 ns.
+
 Sizes and margins
 -----------------
 
@@ -525,6 +545,28 @@ from the slot's last input word to its last soft symbol, as the testbench's work
 review keeps the measured figure (row S4). A slot holds the response buffer from its header to its trailer, that is
 for its build (interface document, section Estimate port) and its detection and decisions. This is far less than a
 slot of 675 us, or 77,600 cycles, so contiguous slots never back up.
+
+Data transitions
+~~~~~~~~~~~~~~~~
+
+Data nets are held to a transition of 1.0 ns at slow by ``set_max_transition`` in both modes' constraints, against the
+Liberty limit of 2.507 ns. The cells' delay and setup tables step at 0.641, 1.263 and 2.507 ns of input transition, so
+below 1.0 ns every delay and setup time is read within the two finer steps, with room for the 5% derate and for the
+difference between the Liberty revisions. In run F8 the ``sg13g2_o21ai_1`` that drove 161 fF with a transition of 2.41 ns at
+slow took 1.94 ns of the 8.70 ns period. Clock
+nets stay far below the limit (150 ps at typical). The flow repairs to it with the other electrical limits, and its ECO
+stage runs another round while any slew, capacitance or fanout miss remains. On run F8's database 2,285 pins exceeded
+1.0 ns at slow.
+
+Liberty revisions
+~~~~~~~~~~~~~~~~~
+
+The kit installed on this machine ships revision 0.1.4 of the standard-cell Liberty, and the flow platform, which the
+sign-off command reads, revision 0.1.3. Eleven cells differ in their tables. Every timing stage of the flow reads each
+corner on both revisions (``slow`` and ``fast`` on 0.1.4, ``slow_r013`` and ``fast_r013`` on 0.1.3) and repairs to the
+worse, and ``make own-timing-revisions`` times the routed block on both from the sign-off command's parasitics, in
+both modes at slow, typical and fast. On run F8's database and sign-off parasitics, 0.1.4 read -0.107 ns of setup at
+slow in func where 0.1.3 read +0.187 ns.
 
 Size
 ~~~~
@@ -565,8 +607,10 @@ Approved cells
 
 The block uses only the yield-approved subset of the kit's standard cells. ``scripts/approved_cells.tcl`` derives the
 list from the installed kit's Liberty files at slow, typical and fast, and writes ``approved_cells.txt`` and
-``dont_use.txt`` into the build folder, from which every stage of the flow keeps its tools off the removed cells. The
-script only removes cells, so the kit's DRC and LVS decks apply unchanged. It judges each cell by the function,
+``dont_use.txt`` into the build folder. The approved list follows the qualification's five rules and nothing else, and
+it ships with the block. The don't-use list holds every cell outside it and the approved cells that the block itself
+leaves unused, which ``flow/suleja_jd/dont_use.txt`` names with a reason each. Every stage of the flow keeps its tools
+off the don't-use list. The script only removes cells, so the kit's DRC and LVS decks apply unchanged. It judges each cell by the function,
 storage and drive in its Liberty rather than by its name, and it fails when the three corners differ in their cells
 or functions.
 
@@ -586,9 +630,8 @@ or functions.
      - A buffer with more than twice the intrinsic delay of the fastest buffer
      - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
    * - Latches other than the clock gate
-     - Every latch, and a latch-based clock gate without a test enable, which would stop its clock in scan shift
-     - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``, ``sg13g2_dllrq_1``,
-       ``sg13g2_lgcp_1``
+     - Every latch that Liberty does not mark as an integrated clock gate
+     - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``, ``sg13g2_dllrq_1``
    * - Smallest drive of each NAND, NOR, AND and OR that has a larger one
      - In each family of one function, the cell with the highest output resistance, where the next drive has less
        than 0.9 of it
@@ -596,11 +639,14 @@ or functions.
        ``sg13g2_nor2_1``, ``sg13g2_nor2b_1``, ``sg13g2_nor3_1``, ``sg13g2_nor4_1``, ``sg13g2_or2_1``,
        ``sg13g2_or3_1``, ``sg13g2_or4_1``
 
-The rules remove 2, 1, 3, 6 and 12 cells in that order, 24 of the kit's 84, so the approved list holds 60 cells. The
-clock gate ``sg13g2_slgcp_1``, whose test enable ``jd_clock_gate`` ties to ``scan_en``, stays on the list, and so do
-``sg13g2_nand3_1``, ``sg13g2_nand3b_1`` and ``sg13g2_nand4_1``, which the kit offers in one drive only. These counts
-come from a run of the script on the installed kit (``tclsh scripts/approved_cells.tcl DIR``, which printed ``84 kit
-cells, 24 removed, 60 approved``), and its list equals the one in the build folder of run F8.
+The rules remove 2, 1, 3, 5 and 12 cells in that order, 23 of the kit's 84, so the approved list holds 61 cells. Both
+clock gates stay on it, and so do ``sg13g2_nand3_1``, ``sg13g2_nand3b_1`` and ``sg13g2_nand4_1``, which the kit
+offers in one drive only. The block uses ``sg13g2_slgcp_1``, whose test enable ``jd_clock_gate`` ties to ``scan_en``,
+and leaves ``sg13g2_lgcp_1`` unused, since it has no test enable and would stop its clock in scan shift. The
+don't-use list therefore holds 24 cells. These counts come from a run of the script on the installed kit
+(``tclsh scripts/approved_cells.tcl DIR flow/suleja_jd/dont_use.txt``, which printed ``84 kit cells, 23 removed, 61
+approved, 1 of them left unused by the block``). Releases up to 1.1 also took ``sg13g2_lgcp_1`` off the approved list
+itself, which the qualification does not do.
 
 The routed netlist holds no instance outside the list. In run F8, the release run, ``make own-cells`` passed on
 ``final.v`` and on ``final.odb``. The checks count every instance except the SRAM macros, clock-tree and hold buffers,
