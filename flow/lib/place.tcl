@@ -18,7 +18,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
 # Place globally, driven by timing
+# The placer's own repair works to Liberty's transition limit, and the constraints' data limit comes back after it.
+# With the data limit the repair of the first timing-driven iteration, on cells still piled in the core's middle, had
+# not finished one pass over the nets after 20 minutes.
+set_max_transition $liberty_max_transition [current_design]
 global_placement -timing_driven -density $placement_density
+read_constraints $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Hand the partial blockages over to legalization as soft
 # The global placer fills them to their density; the detailed placer would treat them as full and fail (DPL-0036).

@@ -73,6 +73,8 @@ set scan_band_height 15.12
 # A dense target keeps the centre band's logic out of the macro channels. At 0.62 the placer spread it into
 # them, and global routing overflowed 4,220 times over the macros, against 3,572 at 0.80.
 set placement_density 0.80
+# The cells' Liberty limit, which timing-driven global placement repairs to
+set liberty_max_transition 2.5074
 
 # Clock tree
 # In mode shift the APB tree is delayed to end this far ahead of the mean core register at slow.
