@@ -183,9 +183,9 @@ proc port_register_spread {port_registers} {
         lassign [::clock_arrival::measure $clock] name pins means
         set late -1e9
         set early 1e9
-        dict for {pin corners} $pins {
+        dict for {pin pin_corners} $pins {
             if {![dict exists $port_registers [sta::sta_to_db_inst [$pin instance]]]} continue
-            set offset [expr {([dict get $corners slow] - [dict get $means slow]) * 1e9}]
+            set offset [expr {([dict get $pin_corners slow] - [dict get $means slow]) * 1e9}]
             set late [expr {max($late, $offset)}]
             set early [expr {min($early, $offset)}]
         }
@@ -202,9 +202,9 @@ set delays [dict create]
 foreach clock {core_clk apb_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
     set mean [dict get $means slow]
-    dict for {pin corners} $pins {
+    dict for {pin pin_corners} $pins {
         if {![dict exists $port_registers [sta::sta_to_db_inst [$pin instance]]]} continue
-        set offset [expr {([dict get $corners slow] - $mean) * 1e9}]
+        set offset [expr {([dict get $pin_corners slow] - $mean) * 1e9}]
         set iterm [sta::sta_to_db_pin $pin]
         if {$offset < -$port_register_spread} {
             dict set delays $iterm [expr {int(ceil((-$offset - $port_register_spread / 2.0) / $port_delay_step))}]

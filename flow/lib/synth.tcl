@@ -99,6 +99,8 @@ set channel [open $constraints_file w]
 puts $channel "set_driving_cell $abc_driver"
 puts $channel "set_load $abc_load_pf"
 close $channel
+# The script maps and sizes without buffering. The floorplan stage removed ABC's buffers (4,966 on commit a6c9779),
+# and counting them put the synthesized netlist at 53.1% of the frozen core.
 abc -script flow/lib/abc.script -liberty $slow_lib {*}$dont_use -constr $constraints_file -D $clock_period_ps
 opt_clean -purge
 
