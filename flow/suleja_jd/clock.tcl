@@ -98,12 +98,12 @@ foreach side {west east} {
     foreach entry $column_pins {
         lassign $entry pin pin_x entry_y
         set name [string map {.u_macro {}} [[$pin getInst] getName]]
-        set corners [list [list $root_x $root_y] [list $trunk_x($side) $root_y] [list $trunk_x($side) $entry_y] [list $pin_x $entry_y]]
+        set bends [list [list $root_x $root_y] [list $trunk_x($side) $root_y] [list $trunk_x($side) $entry_y] [list $pin_x $entry_y]]
         set length [expr {abs($trunk_x($side) - $root_x) + abs($entry_y - $root_y) + abs($pin_x - $trunk_x($side))}]
         set stages [expr {max(1, int(ceil($length / $sram_clock_step)))}]
         set net $column_root
         for {set stage 1} {$stage <= $stages} {incr stage} {
-            set point [path_point $corners [expr {$length * $stage / $stages}]]
+            set point [path_point $bends [expr {$length * $stage / $stages}]]
             set net [clock_buffer "sram_clock_${name}_$stage" $sram_clock_buffer {*}$point $net]
         }
         $pin connect $net
