@@ -116,6 +116,50 @@ proc buffer_drivers {} {
     puts "flow: buffered [dict size $drivers] drivers with $eco_driver_buffer"
 }
 
+# List the register clock pins that slew more than the clock limit at slow
+proc slow_clock_pins {limit} {
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $limit} {
+            lappend pins [list $pin $slew]
+        }
+    }
+    return $pins
+}
+
+# Give each slow register clock pin a buffer half way from its driver
+# The tree builder can hang a register on an upper level of the tree, on a wire that the router then lengthens. In
+# release run R1, u_sample_writer.wr_wdata[62] hung 312 um from a level-six buffer and slewed 190 ps at typical
+# against the limit of 150 ps on the sign-off extraction.
+proc buffer_clock_pins {limit} {
+    global eco_clock_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $eco_clock_buffer]
+    set count 0
+    foreach entry [slow_clock_pins $limit] {
+        lassign $entry pin slew
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found x y
+        set inst [odb::dbInst_create $block $master eco_clock_$count]
+        set branch [odb::dbNet_create $block eco_clock_${count}_clk]
+        $branch setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $branch
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $branch
+        $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+        $inst setPlacementStatus PLACED
+        puts [format "flow: eco_clock_%d drives %s, %.0f ps at slow, from %s" $count [[$iterm getInst] getName] [expr {$slew * 1e12}] [$net getName]]
+        incr count
+    }
+    puts "flow: buffered $count register clock pins over [expr {round($limit * 1e12)}] ps at slow"
+}
+
 # Read the routed design
 read_views
 read_db $build_dir/route.odb
@@ -153,7 +197,10 @@ report_eco_step chains
 # Whether any corner misses setup, hold, slew, capacitance or fanout on the wires read last
 # Run F9 ended its one round with setup and hold met and 5 slew, 2 capacitance and 1 fanout misses.
 proc limits_missed {} {
-    global build_dir corners
+    global build_dir corners eco_clock_slew
+    if {[llength [slow_clock_pins [expr {$eco_clock_slew * 1e-9}]]] > 0} {
+        return 1
+    }
     foreach corner $corners {
         if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 0} {
             return 1
@@ -191,6 +238,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental -allow_congestion
     report_eco_step incremental 0
 
+    # Buffer the register clock pins that slew too much
+    buffer_clock_pins [expr {$eco_clock_slew * 1e-9}]
+    report_eco_step clock_buffers
+
     # Buffer the drivers of the nets that break their limits
     # Their routes detour around the macros, which a Steiner tree does not see. A repeater that repair_design plans
     # part way along one leaves the weak driver on a segment that the router lengthens again (7.4 ns of slew on an
@@ -199,7 +250,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     report_eco_step driver_buffers
 
     # Repair slew, capacitance and fanout
-    repair_design -max_utilization $eco_max_utilization -verbose
+    repair_design -max_utilization $eco_max_utilization -cap_margin $eco_cap_margin -verbose
     report_eco_step repair_design
 
     # Buffer the drivers again where repair_design left a net over its limits

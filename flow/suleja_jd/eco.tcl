@@ -13,6 +13,13 @@ set eco_hold_margin 0.1
 set eco_max_buffer_percent 6
 set eco_driver_buffer sg13g2_buf_8
 set eco_chain_length 4
+# Repair capacitance to 5% under each limit. In release run R1 sign-off read u_fb2.u_macro/A_DOUT[34] at 64.57 fF
+# against the macro's 64 fF, which the stage's own extraction had left under the limit.
+set eco_cap_margin 5
+# Register clock pins are held to the clock slew limit of 150 ps, which sign-off applies at typical, at slow, where
+# slews are larger. Each pin over it gets a buffer of its own.
+set eco_clock_slew 0.150
+set eco_clock_buffer sg13g2_buf_16
 # Rounds of repair, routing and extraction, while setup, hold or an electrical limit is missed at any corner
 set eco_rounds 3
 
