@@ -5,8 +5,8 @@ Suleja-JD is the joint detector of the TD-SCDMA handset modem, a hard block of i
 with ten SRAM macros. It takes chip samples and channel estimates at its west edge, returns soft symbols at its east
 edge and is set up over APB at its north edge. ``core_clk`` runs at 115 MHz and ``apb_clk`` at 40 MHz. This guide
 tells you how to place it, supply it, clock it and time it at the chip top. Every measured figure in it comes from
-one run and stands in the table under Figures, which names the run. The block is not signed off yet, and section
-What is not signed off lists what is open.
+one run and stands in the table under Figures, which names the run. The signed-off release is 1.1, commit 21f6989,
+and section What is signed off gives its verdict, the Liberty revisions and what is open in the next release.
 
 Views
 -----
@@ -318,10 +318,22 @@ block``). It also failed on an empty views folder.
 What is signed off
 ------------------
 
-Run F8, the release run, ends in SIGNOFF PASS: setup, hold, clocks, slew, capacitance, fanout, power, IR drop, DRC
-and LVS pass in both modes at every corner. One item of the plan stands on the pending list as a note: the SRAM
-clock lead is 1.643 ns at slow against the planned 1.1 ns, and SRAM input hold is met (+0.383 ns at slow, +0.124
-ns at fast).
+Release 1.1 (commit 21f6989, run F8) ends in SIGNOFF PASS: setup, hold, clocks, slew, capacitance, fanout, power, IR
+drop, DRC and LVS pass in both modes at every corner. The figures below are those of run F8. One item of the plan
+stands on the pending list as a note: the SRAM clock lead is 1.643 ns at slow against the planned 1.1 ns, and SRAM
+input hold is met (+0.383 ns at slow, +0.124 ns at fast).
+
+The sign-off command times with the standard-cell Liberty of the flow platform, revision 0.1.3. The kit installed with
+the block ships revision 0.1.4, and eleven cells differ in their tables. On run F8's database with the sign-off
+parasitics, revision 0.1.4 reads setup -0.107 ns at slow in func (0.1.3: +0.187 ns) and hold +0.092 ns at fast (0.1.3:
++0.111 ns), so release 1.1 misses setup on 0.1.4 by 0.107 ns on four lane-accumulator endpoints. If you time the chip
+on 0.1.4, use the next release. The timing models of ``make views`` are written on 0.1.4.
+
+The next release is built at commit b5ecd26 (run R1). It meets setup and hold in both modes at every corner on both
+revisions: on 0.1.4 setup +0.010 ns at slow, +1.242 ns at typical and +1.823 ns at fast in func, hold +0.094 ns at
+fast; on 0.1.3 setup +0.104, +1.311 and +1.900 ns and hold +0.107 ns at fast. Data transitions stay under 1.0 ns at
+slow. Its sign-off fails on two pins: one register clock pin slews 190.5 ps at typical against 150 ps, and one SRAM
+output drives 64.57 fF against 64 fF. It is not signed off, and its views were not built.
 
 Figures
 -------

@@ -506,7 +506,7 @@ This was the worst path at placement (-1.415 ns) and at sign-off (+0.187 ns at s
 column is therefore moved to their centre, together with the cells of its own channel that feed only it. The group
 moves only when each of its other inputs comes from the centre band, from the loads' channel or from a buffer of a
 broadcast net, whose net is then branched at the channel mouth. On run F8's netlist this moved 480 cells in 213
-groups and left 5 of the response bank's selects in W1 (trial P5, run record "Placement trials for release 1.2").
+groups and left 5 of the response bank's selects in W1 (trial PL6, run record "Placement and clock-tree trials for release 1.2").
 
 Registers on port paths are held near the mean clock arrival, since the port budgets count from it and sign-off allows
 a register on a port path 0.5 ns from it. After the tree is built, registers on port paths more than 0.3 ns later

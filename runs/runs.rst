@@ -517,3 +517,47 @@ records only.
      - 89,890
      - 1.455
      - full-pass-f8
+   * - PL2-PL7
+     - placement trials of the channel pull on F8's netlist (PL7: commit a6c9779's netlist)
+     - placement
+     - -1.451 to -5.986 (PL7: -1.299)
+     - -27.84 to -2,613.52 (PL7: -31.68)
+     - not run
+     - not run
+     - not run
+     - 84,444 to 86,025
+     - 1.314 to 1.343
+     - placement-trials-1.2
+   * - C9, C10
+     - F8's clock tree, registers on port paths moved to earlier levels
+     - clock-tree trial of one step
+     - spread +0.498 to +1.084 (C9), +0.396 (C10)
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - placement-trials-1.2
+   * - S7
+     - commit a6c9779 without ABC's buffering
+     - synthesis and floorplan
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 65,394
+     - 1.245 after the floorplan
+     - full-pass-r1
+   * - R1
+     - commit b5ecd26, clean checkout (three earlier starts stopped)
+     - sign-off: FAIL on clocks and electrical, one pin each
+     - +0.104 on 0.1.3, +0.010 on 0.1.4 (sign-off parasitics)
+     - 0.00
+     - +0.107 on 0.1.3, +0.094 on 0.1.4
+     - 0
+     - 0
+     - 91,178
+     - 1.476
+     - full-pass-r1
