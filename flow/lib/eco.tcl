@@ -117,6 +117,7 @@ proc buffer_drivers {} {
 }
 
 # List the register clock pins that slew more than the clock limit at slow
+# Pin slews and the limit are in the timer's time unit, ns.
 proc slow_clock_pins {limit} {
     set pins {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -137,7 +138,11 @@ proc buffer_clock_pins {limit} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $eco_clock_buffer]
     set count 0
-    foreach entry [slow_clock_pins $limit] {
+    set pins [slow_clock_pins $limit]
+    if {[llength $pins] > 100} {
+        flow_fail "[llength $pins] register clock pins slew over $limit ns at slow, more than a tree repair should leave"
+    }
+    foreach entry $pins {
         lassign $entry pin slew
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
@@ -154,10 +159,10 @@ proc buffer_clock_pins {limit} {
         [$inst findITerm X] connect $branch
         $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
         $inst setPlacementStatus PLACED
-        puts [format "flow: eco_clock_%d drives %s, %.0f ps at slow, from %s" $count [[$iterm getInst] getName] [expr {$slew * 1e12}] [$net getName]]
+        puts [format "flow: eco_clock_%d drives %s, %.0f ps at slow, from %s" $count [[$iterm getInst] getName] [expr {$slew * 1e3}] [$net getName]]
         incr count
     }
-    puts "flow: buffered $count register clock pins over [expr {round($limit * 1e12)}] ps at slow"
+    puts "flow: buffered $count register clock pins over [expr {round($limit * 1e3)}] ps at slow"
 }
 
 # Read the routed design
@@ -198,7 +203,7 @@ report_eco_step chains
 # Run F9 ended its one round with setup and hold met and 5 slew, 2 capacitance and 1 fanout misses.
 proc limits_missed {} {
     global build_dir corners eco_clock_slew
-    if {[llength [slow_clock_pins [expr {$eco_clock_slew * 1e-9}]]] > 0} {
+    if {[llength [slow_clock_pins $eco_clock_slew]] > 0} {
         return 1
     }
     foreach corner $corners {
@@ -239,7 +244,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     report_eco_step incremental 0
 
     # Buffer the register clock pins that slew too much
-    buffer_clock_pins [expr {$eco_clock_slew * 1e-9}]
+    buffer_clock_pins $eco_clock_slew
     report_eco_step clock_buffers
 
     # Buffer the drivers of the nets that break their limits
