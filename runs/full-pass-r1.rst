@@ -84,8 +84,10 @@ slow against the macro's 64 fF, which the ECO stage's extraction read within the
 
 Commit f702c12 makes the ECO stage buffer every register clock pin over 150 ps at slow, where slews exceed those at
 typical, and repair capacitance to 5% under each limit, with a further round while either remains. Its run on R1's
-routed database (the ECO stage and everything after it) was started and then stopped unfinished when this record was
-committed, so the fix is not measured.
+routed database (the ECO stage and everything after it) buffered all 9,207 register clock pins, since the commit
+compared slews in ns with a limit in seconds, and was stopped. Commit d55b09d corrects the unit and fails the stage if
+over 100 pins would need a buffer. On R1's database with the sign-off extraction at slow its list holds two pins,
+``u_sample_writer.wr_wdata[62]`` (235 ps) and ``u_feedback.push_last`` (155 ps). It is not yet run to sign-off.
 
 Not done for R1: the hand-off views and their check, and a layout look beyond the picture ``final-r1.png``.
 

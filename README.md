@@ -18,9 +18,9 @@ PASS**. It is still the signed-off release.
 Release 1.2 is not signed off yet. Its run R1 built commit b5ecd26 from a clean checkout with an empty build folder
 (`make signoff SIGNOFF_FLAGS=--record`) and ended in **SIGNOFF FAIL**: 27 checks passed and two failed on one pin each
 (clocks and electrical, below). Every project script passed, the new timing script among them, which shows setup and
-hold met in both modes at every corner on both Liberty revisions. Commit f702c12 changes the ECO stage to repair both
-pins. Its run was started on R1's routed database and stopped unfinished when this version was committed, so it is
-not measured. Release 1.0 (commit 3b33d9e, run F7) was not signed off.
+hold met in both modes at every corner on both Liberty revisions. Commits f702c12 and d55b09d change the ECO stage to repair both
+pins. The first run of that stage on R1's routed database buffered every register clock pin, since f702c12 compared
+slews in the wrong unit, and was stopped; d55b09d corrects it and is not yet run to sign-off. Release 1.0 (commit 3b33d9e, run F7) was not signed off.
 
 ## Targets and results
 
@@ -91,11 +91,11 @@ Closed in run R1, since run F8:
 Open, with their figures in `signoff/pending`:
 
 - clocks: one register clock pin, `u_sample_writer.wr_wdata[62]`, slews 190.5 ps at typical against 150 ps. It hangs
-  312 um from a level-six tree buffer. Commit f702c12 buffers such pins in the ECO stage and is not yet run to
-  sign-off.
+  312 um from a level-six tree buffer. Commits f702c12 and d55b09d buffer such pins in the ECO stage and are not yet
+  run to sign-off.
 - electrical: `u_fb2.u_macro/A_DOUT[34]` loads 64.57 fF at slow against the macro's 64 fF. The ECO stage's own
-  extraction read it within the limit. Commit f702c12 repairs capacitance to 5% under each limit and is not yet run to
-  sign-off.
+  extraction read it within the limit. Commit f702c12 repairs capacitance to 5% under each limit and is not yet run
+  to sign-off.
 - The SRAM lead is above the planned 1.1 ns at slow (figures table); SRAM input hold and setup are met.
 - The 16-code two-path slot has 37 wrong decision components at two Schur steps. Three steps decide it without error
   and would cost about 1,800 cycles a slot (specification, section Step count of the two-path slot).
