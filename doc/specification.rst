@@ -505,8 +505,12 @@ This was the worst path at placement (-1.415 ns) and at sign-off (+0.187 ns at s
 ``sg13g2_o21ai_1`` driving 161 fF). After global placement, a cell whose loads all lie in one other channel of its
 column is therefore moved to their centre, together with the cells of its own channel that feed only it. The group
 moves only when each of its other inputs comes from the centre band, from the loads' channel or from a buffer of a
-broadcast net, whose net is then branched at the channel mouth. On run F8's netlist this moved 480 cells in 213
-groups and left 5 of the response bank's selects in W1 (trial PL6, run record "Placement and clock-tree trials for release 1.2").
+broadcast net in any channel, whose net is then branched at the channel mouth. On run F8's netlist this moved 480
+cells in 213 groups and left 5 of the response bank's selects in W1 (trial PL6, run record "Placement and clock-tree
+trials for release 1.2"). Run R1 accepted such a buffer only in the group's own channel. Its worst path at sign-off
+was then again a select of the response bank, ``lane_wdata[143]``, held in W1 by an input from a buffer that the
+placer's timing repair had put in W1 too; with buffers accepted in any channel it moves to W2, and the worst path
+from the selects improves from -1.099 to -0.137 ns at slow at placement (trial PL8, on R1's floorplan).
 
 Registers on port paths are held near the mean clock arrival, since the port budgets count from it and sign-off allows
 a register on a port path 0.5 ns from it. After the tree is built, registers on port paths more than 0.3 ns later

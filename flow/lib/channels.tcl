@@ -154,8 +154,8 @@ proc split_channel_nets {buffer_name prefix mouth_offset} {
 # from its loads (run F8: 19 of the response bank's 64 write-data selects in W1, under their registers in W2), and
 # the net then runs out to the centre band and back. A cell whose loads all lie in another channel of its column moves
 # to their centre, together with the cells of its own channel that feed only it. The group moves only when every
-# other input comes from the centre band, from the loads' channel or from a buffer of a broadcast net, so that no
-# other input is pulled across a macro.
+# other input comes from the centre band, from the loads' channel or from a buffer of a broadcast net in any channel,
+# so that no other input is pulled across a macro.
 proc pull_into_load_channels {} {
     set block [ord::get_db_block]
     set columns [channel_columns]
@@ -235,8 +235,10 @@ proc pull_into_load_channels {} {
             if {[[$source getMaster] isBlock]} continue
             set source_slot [expr {[dict exists $slots $source] ? [dict get $slots $source] : "fixed"}]
             if {$source_slot in [list "" $target]} continue
-            # A buffer of a broadcast net may stay behind, since its net is branched at the channel mouths below
-            if {$source_slot eq $slot && [string match sg13g2_buf_* [[$source getMaster] getName]] \
+            # A buffer of a broadcast net may stay where it is, in any channel, since its net is branched at the
+            # channel mouths below. Run R1 kept buffers only in the group's own channel, and a buffer that the
+            # placer's timing repair had put in a third channel held the response bank's worst select in W1.
+            if {[string match sg13g2_buf_* [[$source getMaster] getName]] \
                     && [llength [[[$source findITerm A] getNet] getBTerms]] == 0} continue
             set usable 0
             break
