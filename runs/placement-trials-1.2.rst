@@ -81,6 +81,16 @@ leaves to the repair after it.
      - 482 (197 groups)
      - 1
      - -1.299 / -31.68
+   * - R1
+     - as PL6, in release run R1 (commit b5ecd26, 6 threads)
+     - 491 (221 groups)
+     - 2
+     - -1.107 / -27.84
+   * - PL8
+     - as R1, where the buffer of a broadcast net may stand in any channel, on R1's floorplan (6 threads)
+     - 522 (234 groups)
+     - 0
+     - -1.107 / -26.23
 
 PL2 to PL7 time both Liberty revisions, F8 only 0.1.4, and PL4 ran with the flow of commit 21f6989 otherwise. In PL2 the
 selects stayed because the buffers of their broadcast select sat in W1 too. PL3 moved those buffers, and the select of
@@ -126,3 +136,29 @@ placement stage's repair, so the clock-tree stage's repair is the first to hold 
 
 Not checked in these trials: clock-tree repair, routing and sign-off. Release run R1 judges both changes on the
 complete flow.
+
+The select left in W1 in run R1
+-------------------------------
+
+Run R1's worst path at sign-off on revision 0.1.3 (+0.104 ns at slow, and +0.010 ns on 0.1.4) runs from
+``u_lane_array.wd_upper_sel[2]`` through the response bank's select ``_072219_`` (``sg13g2_o21ai_1``, output
+``lane_wdata[143]``) to ``u_rsp.macro_wdata[15]``. In R1's routed database the select and the ``sg13g2_nand2_2`` that
+feeds it stand at (187, 503) um, in W1 under ``u_gen0``, and the mux and register that they feed at (181, 862) um, in W2
+above ``u_rsp``, whose pins face north. The select's output runs through ten buffers out to the channel mouths near x =
+840 um and back, from 7.19 to 10.20 ns of the path's arrival on the sign-off extraction (command's report, setup at
+slow in func).
+
+A replay of R1's global placement on its floorplan, at R1's 6 threads (the placement stage up to global placement,
+outside the committed flow), shows why the pull left it. After global placement the two cells stood at (189, 670) um,
+over the southern edge of ``u_rsp``, in the 20 um gap between ``u_gen0`` and ``u_rsp``; their load lay in W2. One input
+of the group came from ``place32858``, an ``sg13g2_buf_1`` of the placer's timing repair with seven loads, standing in
+W1. The pull accepted a broadcast buffer only in the group's own channel, so the group stayed, and legalization put it
+in W1.
+
+PL8 accepts a broadcast buffer in any channel, since its net is branched at the channel mouths after the pull either
+way. On R1's floorplan it moved 31 more cells, left none of the response bank's 64 selects in W1 (count of the drivers
+of ``lane_wdata[128]`` to ``[191]`` by channel: R1 34 in W2, 2 in W1, 28 in the centre band; PL8 36 and 0 and 28), and
+put ``_072219_`` at (184, 866) um beside its load. The worst path from the selects at slow with placement estimates
+went from -1.099 ns (0.1.4) and -1.084 ns (0.1.3) to -0.137 and -0.089 ns, now ending at ``u_fft.macro_wdata[56]``.
+The stage's worst path, ``u_response_builder.chip_phase[0]`` to ``sum_im[20]``, stays at -1.107 ns. Commit bf2c2b7
+brings PL8 into the flow; its release run is R3.
