@@ -142,16 +142,30 @@ proc buffer_clock_pins {limit} {
     if {[llength $pins] > 100} {
         flow_fail "[llength $pins] register clock pins slew over $limit ns at slow, more than a tree repair should leave"
     }
+    # Names go on from those of earlier rounds: release run R2 stopped in its second round, where the first name was
+    # taken and odb::dbInst_create returned NULL.
+    set index 0
     foreach entry $pins {
         lassign $entry pin slew
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL"} {
+            # A net driven from a port has no driving cell to take a buffer half way from
+            puts [format "flow: note  %s slews %.0f ps at slow on a net without a driving cell, left unbuffered" \
+                [get_full_name $pin] [expr {$slew * 1e3}]]
+            continue
+        }
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [$iterm getAvgXY] found x y
-        set inst [odb::dbInst_create $block $master eco_clock_$count]
-        set branch [odb::dbNet_create $block eco_clock_${count}_clk]
+        while {[$block findInst eco_clock_$index] ne "NULL" || [$block findNet eco_clock_${index}_clk] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block $master eco_clock_$index]
+        set branch [odb::dbNet_create $block eco_clock_${index}_clk]
+        if {$inst eq "NULL" || $branch eq "NULL"} {
+            flow_fail "cannot create eco_clock_$index for [get_full_name $pin]"
+        }
         $branch setSigType CLOCK
         $iterm disconnect
         $iterm connect $branch
@@ -159,7 +173,7 @@ proc buffer_clock_pins {limit} {
         [$inst findITerm X] connect $branch
         $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
         $inst setPlacementStatus PLACED
-        puts [format "flow: eco_clock_%d drives %s, %.0f ps at slow, from %s" $count [[$iterm getInst] getName] [expr {$slew * 1e3}] [$net getName]]
+        puts [format "flow: eco_clock_%d drives %s, %.0f ps at slow, from %s" $index [[$iterm getInst] getName] [expr {$slew * 1e3}] [$net getName]]
         incr count
     }
     puts "flow: buffered $count register clock pins over [expr {round($limit * 1e3)}] ps at slow"
