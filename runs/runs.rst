@@ -561,3 +561,27 @@ records only.
      - 91,178
      - 1.476
      - full-pass-r1
+   * - R2
+     - commit 228f2e5, clean checkout
+     - ECO stage: stopped in its second round on a name clash of the clock-pin buffers (commit c40b2f6 fixes it);
+       through routing equal to R1
+     - -0.008 on 0.1.4, +0.121 on 0.1.3 (ECO extraction after round 1)
+     - -0.01
+     - +0.081 on 0.1.4, +0.109 on 0.1.3 (ECO extraction after round 1)
+     - 0
+     - not run
+     - 91,160
+     - not measured
+     - full-pass-r1
+   * - R3
+     - commit bf2c2b7 (placement pull of trial PL8), clean checkout
+     - stopped during detailed routing, since its ECO stage had R2's fault; through the clock trees the stages read
+       place -1.107 / -26.23, cts -0.111 / -1.79
+     - -0.111 (cts)
+     - -1.79
+     - not run
+     - not run
+     - not run
+     - 89,737 after the clock trees
+     - not measured
+     - placement-trials-1.2
