@@ -179,6 +179,93 @@ proc buffer_clock_pins {limit} {
     puts "flow: buffered $count register clock pins over [expr {round($limit * 1e3)}] ps at slow"
 }
 
+# Read each macro output bus's capacitance limit from the macros' Liberty, by master, corner and bus
+# The SRAMs give max_capacitance on the bus A_DOUT, not on its bits, and the timer applies no limit to the bits, so
+# repair_design leaves the outputs alone. Sign-off applies it: release runs R1 and R4 failed electrical on one
+# A_DOUT bit each (64.57 and 64.32 fF against 64 fF at slow), which the stage's own checks did not report.
+proc macro_output_limits {} {
+    global kit_dir macro_masters macro_corner_names setup_corners
+    set limits [dict create]
+    foreach master $macro_masters {
+        foreach corner $setup_corners {
+            set lib $kit_dir/sg13g2_sram/lib/${master}_$macro_corner_names($corner).lib
+            set channel [open $lib r]
+            set text [read $channel]
+            close $channel
+            foreach {all bus body} [regexp -all -inline {bus\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)} $text] {
+                if {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $body -> limit]} {
+                    dict set limits $master $corner $bus $limit
+                }
+            }
+        }
+        if {![dict exists $limits $master]} {
+            flow_fail "no bus capacitance limit in the Liberty of $master"
+        }
+    }
+    return $limits
+}
+
+# The largest total capacitance of a net at a corner, in pF, from the timer's net report
+proc net_capacitance_max {name corner} {
+    global build_dir
+    set report $build_dir/reports/eco_net.rpt
+    report_net -corner $corner -digits 5 $name > $report
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {Total capacitance:\s*([0-9.eE+-]+)-([0-9.eE+-]+)} $text -> low high]} {
+        flow_fail "cannot read the capacitance of net $name at $corner"
+    }
+    return [expr {max($low, $high)}]
+}
+
+# List the macro output pins whose nets load them over their bus limit less margin percent at slow on either revision
+proc macro_outputs_over {margin} {
+    global setup_corners
+    set limits [macro_output_limits]
+    set over {}
+    set checked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $limits $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set bus [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]
+            foreach corner $setup_corners {
+                if {![dict exists $limits $master $corner $bus]} continue
+                incr checked
+                set limit [expr {[dict get $limits $master $corner $bus] * (1.0 - $margin / 100.0)}]
+                set load [net_capacitance_max [[$iterm getNet] getName] $corner]
+                if {$load > $limit} {
+                    lappend over [list $iterm $load $limit $corner]
+                    break
+                }
+            }
+        }
+    }
+    if {$checked == 0} {
+        flow_fail "no macro output was checked against its bus capacitance limit"
+    }
+    return $over
+}
+
+# Give each macro output over its limit a buffer beside its pin, so that the macro drives only the stub to it
+proc buffer_macro_outputs {margin} {
+    global eco_driver_buffer
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set over [macro_outputs_over $margin]
+    foreach entry $over {
+        lassign $entry iterm load limit corner
+        set net [[$iterm getNet] getName]
+        lassign [$iterm getAvgXY] found x y
+        puts [format "flow: %s/%s loads %.2f fF at %s over %.2f fF, buffered beside the pin" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$load * 1e3}] $corner [expr {$limit * 1e3}]]
+        insert_buffer -net [get_nets $net] -buffer_cell $eco_driver_buffer -buffer_name eco_macro_out \
+            -net_name eco_macro_out_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+    puts "flow: buffered [llength $over] macro outputs over their bus capacitance limit less $margin%"
+}
+
 # Read the routed design
 read_views
 read_db $build_dir/route.odb
@@ -216,8 +303,11 @@ report_eco_step chains
 # Whether any corner misses setup, hold, slew, capacitance or fanout on the wires read last
 # Run F9 ended its one round with setup and hold met and 5 slew, 2 capacitance and 1 fanout misses.
 proc limits_missed {} {
-    global build_dir corners eco_clock_slew
+    global build_dir corners eco_clock_slew eco_cap_margin
     if {[llength [slow_clock_pins $eco_clock_slew]] > 0} {
+        return 1
+    }
+    if {[llength [macro_outputs_over $eco_cap_margin]] > 0} {
         return 1
     }
     foreach corner $corners {
@@ -267,6 +357,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # o21ai_1 in the first ECO run on F4), so the driver gets a strong buffer beside it first.
     buffer_drivers
     report_eco_step driver_buffers
+    buffer_macro_outputs $eco_cap_margin
+    report_eco_step macro_outputs
 
     # Repair slew, capacitance and fanout
     repair_design -max_utilization $eco_max_utilization -cap_margin $eco_cap_margin -verbose
