@@ -585,3 +585,15 @@ records only.
      - 89,737 after the clock trees
      - not measured
      - placement-trials-1.2
+   * - R4
+     - commit c40b2f6, clean checkout
+     - sign-off: FAIL on electrical, one SRAM output bit (64.32 fF against 64 fF); every other check and every project
+       script passes
+     - +0.179 on 0.1.3, +0.034 on 0.1.4 (sign-off parasitics)
+     - 0.00
+     - +0.112 on 0.1.3, +0.084 on 0.1.4
+     - 0
+     - 0
+     - 91,218
+     - 1.476
+     - full-pass-r4

@@ -4,9 +4,9 @@ Suleja-JD is the joint detector of a TD-SCDMA handset modem: a blockwise decisio
 timeslot of two-antenna chip samples and the channel estimates of up to 16 codes into soft symbols. It is one flat
 block, `suleja_jd`, with ten single-port SRAM macros, closed in IHP SG13G2 on the yield-approved cell subset at 115 MHz.
 
-![Routed layout, run R1](runs/final-r1.png)
+![Routed layout, run R4](runs/final-r4.png)
 
-The picture is the routed and filled layout of run R1: the west column holds the sample, response and generator
+The picture is the routed and filled layout of run R4: the west column holds the sample, response and generator
 memories, the east column the feedback-tap and feedforward-tap memories. The logic fills the centre band and the
 channels along the macros' pin edges, and fill cells cover the remaining rows.
 
@@ -15,53 +15,57 @@ channels along the macros' pin edges, and fill cells cover the remaining rows.
 Release 1.1 is commit 21f6989 (RTL, constraints and flow of commit f9da876), signed off by run F8 with **SIGNOFF
 PASS**. It is still the signed-off release.
 
-Release 1.2 is not signed off yet. Its run R1 built commit b5ecd26 from a clean checkout with an empty build folder
-(`make signoff SIGNOFF_FLAGS=--record`) and ended in **SIGNOFF FAIL**: 27 checks passed and two failed on one pin each
-(clocks and electrical, below). Every project script passed, the new timing script among them, which shows setup and
-hold met in both modes at every corner on both Liberty revisions. Commits f702c12 and d55b09d change the ECO stage to repair both
-pins. The first run of that stage on R1's routed database buffered every register clock pin, since f702c12 compared
-slews in the wrong unit, and was stopped; d55b09d corrects it and is not yet run to sign-off. Release 1.0 (commit 3b33d9e, run F7) was not signed off.
+Release 1.2 is not signed off yet. Its latest clean run, R4, built commit c40b2f6 from a clean checkout with an empty
+build folder (`make signoff SIGNOFF_FLAGS=--record`) and ended in **SIGNOFF FAIL** on one check: 28 checks passed, and
+electrical failed on one SRAM output bit, `u_smp1.u_macro/A_DOUT[36]`, at 64.32 fF against 64 fF at slow. Every project
+script passed, the timing script among them, which shows setup and hold met in both modes at every corner on both
+Liberty revisions, with no data transition over 1.0 ns. Commit c6e98a6 repairs such outputs in the ECO stage; it has
+not been built from a clean checkout (trial E1 below). Earlier attempts: R1 (commit b5ecd26) failed clocks and
+electrical on one pin each, R2 (commit 228f2e5) stopped in the ECO stage, R3 (commit bf2c2b7) was stopped. Release 1.0
+(commit 3b33d9e, run F7) was not signed off.
+
+Trial E1 reruns the ECO stage of commit c6e98a6 on R4's routed database, with the stages after it and the sign-off command (run record "Full pass R4", section Trial E1).
 
 ## Targets and results
 
-Figures come from run R1 on commit b5ecd26, measured by `make signoff SIGNOFF_FLAGS=--record` on its routed database
-(run record "Full pass R1"), unless a row says otherwise. Timing on Liberty revision 0.1.4 comes from the project's
+Figures come from run R4 on commit c40b2f6, measured by `make signoff SIGNOFF_FLAGS=--record` on its routed database
+(run record "Full pass R4"), unless a row says otherwise. Timing on Liberty revision 0.1.4 comes from the project's
 `make own-timing-revisions`, which times the block on the sign-off command's parasitics. The sign-off command itself
 reads revision 0.1.3.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| core_clk, revision 0.1.3 | 8.70 ns (115 MHz) | setup WNS +0.104 ns at slow in func, +1.311 ns at typical, +1.900 ns at fast; shift +2.142, +4.614, +6.027 ns | R1, `slack` |
-| core_clk, revision 0.1.4 | 8.70 ns (115 MHz) | setup WNS +0.010 ns at slow in func, +1.242 ns at typical, +1.823 ns at fast; shift +2.079, +4.569, +5.988 ns | R1, `make own-timing-revisions` |
-| Hold, revision 0.1.3 | no violation | func and shift +0.332 ns at slow, +0.209 ns at typical, +0.107 ns at fast | R1, `slack` |
-| Hold, revision 0.1.4 | no violation | func and shift +0.287 ns at slow, +0.174 ns at typical, +0.094 ns at fast | R1, `make own-timing-revisions` |
-| Data transitions | at most 1.0 ns at slow (specification, section Data transitions) | worst 0.998 ns on 0.1.3 and 0.999 ns on 0.1.4, no data pin over | R1, `make own-timing-revisions` |
-| Port skew and clock slew | within the command's limits | **clock slew 190.5 ps at typical at one register (limit 150 ps), fails**; port skew 0.252 ns (limit 0.5 ns); register skew 0.678 ns | R1, `clocks` |
-| Slew, capacitance, fanout | within Liberty's and the constraints' limits | **`u_fb2.u_macro/A_DOUT[34]` 64.57 fF at slow against 64 fF, fails**; no other miss | R1, `electrical` |
-| Full-load slot, four lanes | at most 30,000 cycles | 29,734 cycles (`bench_slot_cycles`) | R1, `bench` |
-| Decision loop | at most 5 cycles | 3 cycles at all 42 block boundaries | R1, `make own-loop` |
-| Bench runs | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and routed netlists | R1, `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 99.03% of lines, 98.64% of branches | R1, `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | R1, `mutants` |
-| RTL against the routed netlist | equivalent | pass | R1, `rtl` |
-| Synthesized against routed netlist | equivalent | pass (6 of 6) | R1, `equiv` |
-| Starting utilization | 52% | 52.0% at freeze (core 2,599.68 by 1,629.18 um); 51.9% on R1's synthesized netlist (`make flow-check`), 62.4% routed with fill excluded | R1 |
-| Die area | at most 4,320,400 um2 | 4,320,324 um2 (2,619.68 by 1,649.18 um) | R1, `goals` |
-| Cells | planned 32,000 | 65,355 at synthesis, without ABC's buffers, which the floorplan stage removes (specification, section Size); 91,178 routed | R1, `size` |
-| Cells outside the approved list | zero in the routed netlist | zero in the routed netlist and database; the approved list holds 61 cells | R1, `make own-cells` |
-| Global route | no overflow | 0 on every layer | R1 |
-| Routing | no violation | pass, 0 router violations | R1, `routing` |
-| Antennas | no violation | pass | R1, `antenna` |
-| Power | reported | 78.15 mW at typical over the workload, 29.68 mW of it in the clock network | R1, `power` |
-| Static IR drop | within 2% per rail | 0.119% (1.43 mV) on the worse rail, fed over the TopMetal2 pin straps | R1, `ir` |
-| DRC | clean | 0 violations; density not checked by the command | R1, `drc` |
-| LVS | clean | pass | R1, `lvs` |
-| Crossings and structure | pass | 11 of 11 and 7 of 7 | R1 |
-| Generated files | equal to a fresh build | job table and 40 case files, 41 of 41 | R1, `rebuilt` |
-| SRAM clock lead | about 1.1 ns at slow | 1.885 ns at slow on the sign-off extraction (SRAM pins 0.496 to 1.171 ns against 2.776 ns mean register), 0.813 ns at fast; SRAM address hold at least +0.692 ns at slow | R1, `make own-clock-tree` |
-| Clock trees | within the fanout limit | no clock net over 8 loads; core_clk registers 2.500 to 3.225 ns at slow, apb_clk 2.466 to 2.546 ns | R1, `make own-clock-tree` |
-| Scan | eight balanced chains | 8 chains of 1,149 to 1,150 flip-flops; the shift simulation passes on the routed netlist | R1, `make scan-sim` |
-| Hand-off views | checked against the database | `make check-views` passes: abstract, copies, and models at three corners within 0.08 ns of the block (largest -0.048 ns); not built from R1 | F8, `make check-views` |
+| core_clk, revision 0.1.3 | 8.70 ns (115 MHz) | setup WNS +0.179 ns at slow in func, +1.243 ns at typical, +1.849 ns at fast; shift +2.679, +4.903, +6.182 ns | R4, `slack` |
+| core_clk, revision 0.1.4 | 8.70 ns (115 MHz) | setup WNS +0.034 ns at slow in func, +1.174 ns at typical, +1.776 ns at fast; shift +2.622, +4.860, +6.148 ns | R4, `make own-timing-revisions` |
+| Hold, revision 0.1.3 | no violation | func and shift +0.300 ns at slow, +0.191 ns at typical, +0.112 ns at fast | R4, `slack` |
+| Hold, revision 0.1.4 | no violation | func and shift +0.253 ns at slow, +0.153 ns at typical, +0.084 ns at fast | R4, `make own-timing-revisions` |
+| Data transitions | at most 1.0 ns at slow (specification, section Data transitions) | worst 0.994 ns on 0.1.3 and 0.996 ns on 0.1.4, no data pin over | R4, `make own-timing-revisions` |
+| Port skew and clock slew | within the command's limits | port skew 0.275 ns (limit 0.5 ns), register skew 0.720 ns, worst register clock slew 101.1 ps (limit 150 ps) | R4, `clocks` |
+| Slew, capacitance, fanout | within Liberty's and the constraints' limits | **`u_smp1.u_macro/A_DOUT[36]` 64.32 fF at slow against 64 fF, fails**; no other miss | R4, `electrical` |
+| Full-load slot, four lanes | at most 30,000 cycles | 29,734 cycles (`bench_slot_cycles`) | R4, `bench` |
+| Decision loop | at most 5 cycles | 3 cycles at all 42 block boundaries | R4, `make own-loop` |
+| Bench runs | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and routed netlists | R4, `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 99.03% of lines, 98.64% of branches | R4, `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | R4, `mutants` |
+| RTL against the routed netlist | equivalent | pass | R4, `rtl` |
+| Synthesized against routed netlist | equivalent | pass (6 of 6) | R4, `equiv` |
+| Starting utilization | 52% | 52.0% at freeze (core 2,599.68 by 1,629.18 um); 51.9% on the synthesized netlist of R1 and R4 (`make flow-check`), 62.4% routed with fill excluded | R4 |
+| Die area | at most 4,320,400 um2 | 4,320,324 um2 (2,619.68 by 1,649.18 um) | R4, `goals` |
+| Cells | planned 32,000 | 65,355 at synthesis, without ABC's buffers, which the floorplan stage removes (specification, section Size); 91,218 routed | R4, `size` |
+| Cells outside the approved list | zero in the routed netlist | zero in the routed netlist and database; the approved list holds 61 cells | R4, `make own-cells` |
+| Global route | no overflow | 0 on every layer | R4 |
+| Routing | no violation | pass, 0 router violations | R4, `routing` |
+| Antennas | no violation | pass | R4, `antenna` |
+| Power | reported | 78.13 mW at typical over the workload, 29.67 mW of it in the clock network | R4, `power` |
+| Static IR drop | within 2% per rail | 0.117% (1.40 mV) on the worse rail, fed over the TopMetal2 pin straps | R4, `ir` |
+| DRC | clean | 0 violations; density not checked by the command | R4, `drc` |
+| LVS | clean | pass | R4, `lvs` |
+| Crossings and structure | pass | 11 of 11 and 7 of 7 | R4 |
+| Generated files | equal to a fresh build | job table and 40 case files, 41 of 41 | R4, `rebuilt` |
+| SRAM clock lead | about 1.1 ns at slow | 1.887 ns at slow on the sign-off extraction (SRAM pins 0.491 to 1.146 ns against 2.768 ns mean register), 0.813 ns at fast; SRAM input hold at least +0.393 ns at slow and +0.125 ns at fast | R4, `make own-clock-tree` |
+| Clock trees | within the fanout limit | no clock net over 8 loads; core_clk registers 2.473 to 3.245 ns at slow, apb_clk 2.472 to 2.557 ns | R4, `make own-clock-tree` |
+| Scan | eight balanced chains | 8 chains of 1,149 to 1,150 flip-flops; the shift simulation passes on the routed netlist | R4, `make scan-sim` |
+| Hand-off views | checked against the database | `make check-views` passes on R4's views, built after its run: abstract, copies, and models at three corners within 0.08 ns of the block (largest -0.050 ns) | R4, `make check-views` |
 
 ## Status
 
@@ -74,28 +78,30 @@ reciprocal square root off its seed path after run F7 missed setup there, and co
 accumulators from prefix adders that synthesis keeps, because lane 3's accumulator was the flow's worst path after
 the ECO stage in run F8 (run record "Full pass F8 (release 1.1)", section The lane accumulator).
 
-Closed in run R1, since run F8:
+Closed in runs R1 and R4, since run F8:
 
 - Timing on both Liberty revisions. Every timing stage of the flow reads each corner on 0.1.4 and 0.1.3 and repairs to
   the worse, and `make own-timing-revisions` shows setup and hold met in both modes at every corner on both (F8: -0.107
-  ns at slow on 0.1.4). The pending row `flow_liberty_revision` is removed.
+  ns at slow on 0.1.4; R1 +0.010 ns, R4 +0.034 ns). The pending row `flow_liberty_revision` is removed.
 - Data transitions at most 1.0 ns at slow (F8: 2,285 pins over it, up to 2.45 ns), set in both modes' constraints.
-- The response bank's write-data select, in part. The global placer had spilled 19 of its 64 selects into W1, on the
-  far side of two macros from their registers in W2. After global placement such logic is now moved to its loads'
-  channel (run record "Placement and clock-tree trials for release 1.2"), which left one select there in trial PL7.
-  R1's worst setup path at sign-off on 0.1.3 still runs from `u_lane_array.wd_upper_sel[2]` to
-  `u_rsp.macro_wdata[15]` (+0.104 ns); where its cells stand in R1 was not read.
+- The response bank's write-data select. The global placer had spilled 19 of its 64 selects into W1, on the far side
+  of two macros from their registers in W2. After global placement such logic is now moved to its loads' channel. In
+  R1 two selects stayed in W1, held there by a buffer of the placer's timing repair, and one of them was R1's worst
+  path at sign-off (+0.104 ns). Commit bf2c2b7 lets the pull leave such a buffer in any channel (trial PL8): R4 has
+  none of the selects in W1, and none of their paths is among the worst on either revision (run record "Placement and
+  clock-tree trials for release 1.2", section The select left in W1 in run R1).
+- Register clock slew. R1 failed the clocks check on `u_sample_writer.wr_wdata[62]` (190.5 ps at typical against 150
+  ps); the ECO stage now buffers each register clock pin over 150 ps at slow, and R4 passes clocks (worst 101.1 ps).
+  The pending row `clocks` is removed.
 - The approved list follows the qualification's five rules exactly (61 cells), and the block's own choice to leave
   `sg13g2_lgcp_1` unused stands in its don't-use list with its reason.
 
 Open, with their figures in `signoff/pending`:
 
-- clocks: one register clock pin, `u_sample_writer.wr_wdata[62]`, slews 190.5 ps at typical against 150 ps. It hangs
-  312 um from a level-six tree buffer. Commits f702c12 and d55b09d buffer such pins in the ECO stage and are not yet
-  run to sign-off.
-- electrical: `u_fb2.u_macro/A_DOUT[34]` loads 64.57 fF at slow against the macro's 64 fF. The ECO stage's own
-  extraction read it within the limit. Commit f702c12 repairs capacitance to 5% under each limit and is not yet run
-  to sign-off.
+- electrical: `u_smp1.u_macro/A_DOUT[36]` loads 64.32 fF at slow against the macro's 64 fF in R4 (R1: another bit,
+  64.57 fF). The SRAMs give their capacitance limit on the output bus, and the flow's timer applies none to the bits,
+  so no stage repaired them. Commit c6e98a6 buffers each SRAM output over 60.8 fF in the ECO stage; it is not yet
+  built from a clean checkout.
 - The SRAM lead is above the planned 1.1 ns at slow (figures table); SRAM input hold and setup are met.
 - The 16-code two-path slot has 37 wrong decision components at two Schur steps. Three steps decide it without error
   and would cost about 1,800 cycles a slot (specification, section Step count of the two-path slot).
@@ -106,11 +112,17 @@ Open, with their figures in `signoff/pending`:
 
 Weaknesses noticed and not changed:
 
-- The clock-tree stage's step for registers on port paths has not yet changed a tree: in R1 its buffers widened the
-  estimated spread (0.324 to 0.384 ns), so it kept the tree as built, and sign-off read a port skew of 0.252 ns.
-- One of the response bank's selects stayed in W1 after the placement step in R1's placement trial PL7.
-- R1's setup margin on revision 0.1.4 is +0.010 ns at slow, and its worst data transition is 0.999 ns.
-- The hand-off views were not built from R1.
+- The clock-tree stage's step for registers on port paths has not yet changed a tree: in R4 its buffers widened the
+  estimated spread (0.326 to 0.386 ns), so it kept the tree as built, and sign-off read a port skew of 0.275 ns.
+- R4's setup margin on revision 0.1.4 is +0.034 ns at slow (`u_feedback.read_select_q[1]` to
+  `u_feedback.partial_im_q[10]`), and its worst data transition is 0.996 ns.
+- The ECO stage's first round in R4 read -1.696 ns at slow after rerouting, from -0.416 ns before it; its second round
+  met every limit. A release run depends on that second round.
+- The clock buffer that the ECO stage puts half way to a slow register clock pin can be legalized into another
+  channel: on R2's routed database `u_sample_writer.wr_wdata[62]` still slewed 181 ps at slow behind its first buffer
+  and needed a second.
+- The lock check is not applicable in a clone outside the project folder, where R4 ran; `signoff run --only lock` in the
+  project folder passes 3 of 3 on the commit that carries this README.
 
 The flow runs from synthesis through scan stitching, the clock trees with the early SRAM branch and the APB delay,
 global routing with antenna diodes, detailed routing, the ECO stage, fill and GDS. Placement, clock trees and global
@@ -151,7 +163,7 @@ The project needs these installed tools: `signoff` (the sign-off command, versio
 platform at `$FLOW_HOME` (for its standard-cell Liberty, revision 0.1.3), Yosys 0.69 with `read_slang`,
 OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`. Make `build/` a link to a scratch folder before long runs. `runs/signoff.csv` is written by `signoff run --record`
-(run R1), and the record check compares later runs with it.
+(run R4), and the record check compares later runs with it.
 
 ## Documents
 
