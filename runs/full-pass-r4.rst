@@ -137,3 +137,64 @@ Figures
      - 29,734; 99.03% lines, 98.64% branches; 28 of 30 and 19 of 20
 
 The picture ``final-r4.png`` is R4's routed and filled layout, drawn from its DEF by ``scripts/layout_picture.py``.
+
+Trial E1
+--------
+
+Trial E1 ran ``make signoff`` in a clone of commit c6e98a6 whose build folder held R4's stages through detailed
+routing (copied from R4, with the ECO stage's and later files removed). The stamps found every input through routing
+unchanged, so the flow reran only the ECO stage, fill and GDS, then the sign-off command and the project's scripts.
+E1 is not a release run: its build folder was not empty.
+
+.. code-block:: text
+
+   flow: ECO round 1
+   flow: buffered 5 macro outputs over their bus capacitance limit less 5%
+   eco: final          slow setup  -1.722 ns TNS    -9.86 ns (8 ends)  slew 15  cap 0  fanout 0
+   flow: ECO round 2
+   flow: u_smp1.u_macro/A_DOUT[49] loads 62.40 fF at slow over 60.80 fF, buffered beside the pin
+   eco: final          slow setup  -0.001 ns TNS    -0.00 ns (1 ends)  slew 0  cap 0  fanout 0
+   flow: ECO round 3
+   flow: buffered 0 macro outputs over their bus capacitance limit less 5%
+   eco: final          slow       setup 0.034 ns  hold 0.253 ns  slew 0  cap 0  fanout 0
+   eco: final          fast       setup 1.754 ns  hold 0.100 ns
+   eco: final          slow_r013  setup 0.164 ns  hold 0.299 ns
+   eco: final          fast_r013  setup 1.829 ns  hold 0.112 ns
+   stage eco        cells  91230  utilization  62.4%  time 3128 s
+
+The first round buffered the five outputs of the list above; after rerouting, ``u_smp1.u_macro/A_DOUT[49]`` read 62.40
+fF and the second round buffered it. The stage took three rounds and 52 minutes, against two and 32 minutes in R4.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 140 s
+   PASS  clocks       16 of 16 items passed, 310 s
+   PASS  drc          3 of 3 items passed, 2399 s
+   FAIL  record       16 of 17 items passed, 0 s
+         fail excepted_endpoints: 3414, recorded as 3420 (within 0.02)
+   SIGNOFF FAIL suleja_jd (not signed off): 29 passed; failed: record; not applicable: lock, frozen, levels, faults
+
+Every check of the command passed but ``record``, which compared E1 with the ``runs/signoff.csv`` of its clone,
+recorded by R1 (3,420 excepted endpoints). R4 has 3,414 too, and its record now stands in ``runs/signoff.csv``; E1
+was not compared with it. The project's scripts passed as in R4; the timing script on both revisions:
+
+.. code-block:: text
+
+   revision  mode   corner  setup_wns  setup_tns   hold_wns data_slew_ns over_limit  verdict
+   0.1.3     func   slow       0.1819     0.0000     0.2993       0.9900         0  met
+   0.1.3     func   typ        1.2444     0.0000     0.1908            -         -  met
+   0.1.3     func   fast       1.8500     0.0000     0.1125            -         -  met
+   0.1.3     shift  slow       2.6797     0.0000     0.2994       0.9900         0  met
+   0.1.3     shift  typ        4.9035     0.0000     0.1907            -         -  met
+   0.1.3     shift  fast       6.1823     0.0000     0.1125            -         -  met
+   0.1.4     func   slow       0.0338     0.0000     0.2532       0.9969         0  met
+   0.1.4     func   typ        1.1745     0.0000     0.1530            -         -  met
+   0.1.4     func   fast       1.7771     0.0000     0.0846            -         -  met
+   0.1.4     shift  slow       2.6226     0.0000     0.2532       0.9969         0  met
+   0.1.4     shift  typ        4.8597     0.0000     0.1530            -         -  met
+   0.1.4     shift  fast       6.1483     0.0000     0.0846            -         -  met
+
+E1's other figures: 91,230 cells at 62.4%, 78.14 mW at typical (29.68 mW in the clock network), IR drop 0.117%
+(1.40 mV), port skew 0.273 ns, register skew 0.715 ns, worst register clock slew 104.2 ps. Its hand-off views were not
+built. A clean-checkout run of commit c6e98a6 is the release run that remains; since every stage through routing
+repeats exactly at the pinned thread counts, it should reproduce E1, but that is not yet shown.

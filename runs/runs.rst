@@ -597,3 +597,14 @@ records only.
      - 91,218
      - 1.476
      - full-pass-r4
+   * - E1
+     - commit c6e98a6 on R4's routed database (ECO stage and after rerun; not a clean checkout)
+     - sign-off: every check passes but record, compared with R1's record (excepted endpoints 3,414 against 3,420)
+     - +0.182 on 0.1.3, +0.034 on 0.1.4 (sign-off parasitics)
+     - 0.00
+     - +0.112 on 0.1.3, +0.085 on 0.1.4
+     - 0
+     - 0
+     - 91,230
+     - 1.476
+     - full-pass-r4

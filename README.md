@@ -24,7 +24,12 @@ not been built from a clean checkout (trial E1 below). Earlier attempts: R1 (com
 electrical on one pin each, R2 (commit 228f2e5) stopped in the ECO stage, R3 (commit bf2c2b7) was stopped. Release 1.0
 (commit 3b33d9e, run F7) was not signed off.
 
-Trial E1 reruns the ECO stage of commit c6e98a6 on R4's routed database, with the stages after it and the sign-off command (run record "Full pass R4", section Trial E1).
+Trial E1 reran the ECO stage of commit c6e98a6 on R4's routed database, then fill, GDS, the sign-off command and the
+project's scripts (run record "Full pass R4", section Trial E1). Electrical, clocks, slack, DRC, LVS and every other
+check of the command passed, and so did every project script (setup +0.182 ns on 0.1.3 and +0.034 ns on 0.1.4 at
+slow); the command's verdict was still FAIL, on `record` alone, since its clone held R1's record, whose excepted
+endpoint count (3,420) R4 and E1 (3,414) no longer match. E1 is not a release: its build folder was not empty. The
+release run of 1.2 that remains is `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of this commit.
 
 ## Targets and results
 
@@ -88,7 +93,7 @@ Closed in runs R1 and R4, since run F8:
   of two macros from their registers in W2. After global placement such logic is now moved to its loads' channel. In
   R1 two selects stayed in W1, held there by a buffer of the placer's timing repair, and one of them was R1's worst
   path at sign-off (+0.104 ns). Commit bf2c2b7 lets the pull leave such a buffer in any channel (trial PL8): R4 has
-  none of the selects in W1, and none of their paths is among the worst on either revision (run record "Placement and
+  none of the selects in W1 (36 in W2 and 28 in the centre band on its routed database), and none of their paths is among the worst on either revision (run record "Placement and
   clock-tree trials for release 1.2", section The select left in W1 in run R1).
 - Register clock slew. R1 failed the clocks check on `u_sample_writer.wr_wdata[62]` (190.5 ps at typical against 150
   ps); the ECO stage now buffers each register clock pin over 150 ps at slow, and R4 passes clocks (worst 101.1 ps).
@@ -100,8 +105,8 @@ Open, with their figures in `signoff/pending`:
 
 - electrical: `u_smp1.u_macro/A_DOUT[36]` loads 64.32 fF at slow against the macro's 64 fF in R4 (R1: another bit,
   64.57 fF). The SRAMs give their capacitance limit on the output bus, and the flow's timer applies none to the bits,
-  so no stage repaired them. Commit c6e98a6 buffers each SRAM output over 60.8 fF in the ECO stage; it is not yet
-  built from a clean checkout.
+  so no stage repaired them. Commit c6e98a6 buffers each SRAM output over 60.8 fF in the ECO stage; trial E1
+  on R4's routed database passed electrical with it, and it is not yet built from a clean checkout.
 - The SRAM lead is above the planned 1.1 ns at slow (figures table); SRAM input hold and setup are met.
 - The 16-code two-path slot has 37 wrong decision components at two Schur steps. Three steps decide it without error
   and would cost about 1,800 cycles a slot (specification, section Step count of the two-path slot).
