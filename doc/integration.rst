@@ -5,8 +5,8 @@ Suleja-JD is the joint detector of the TD-SCDMA handset modem, a hard block of i
 with ten SRAM macros. It takes chip samples and channel estimates at its west edge, returns soft symbols at its east
 edge and is set up over APB at its north edge. ``core_clk`` runs at 115 MHz and ``apb_clk`` at 40 MHz. This guide
 tells you how to place it, supply it, clock it and time it at the chip top. Every measured figure in it comes from
-one run and stands in the table under Figures, which names the run. The signed-off release is 1.1, commit 21f6989,
-and section What is signed off gives its verdict, the Liberty revisions and what is open in the next release, 1.2.
+one run and stands in the table under Figures, which names the run. The signed-off release is 1.2, commit f32c23f
+(run R5), and section What is signed off gives its verdict and its timing on both Liberty revisions.
 
 Views
 -----
@@ -212,8 +212,8 @@ input driven by ``sg13g2_buf_4`` and each port loaded with 10 fF.
      - 3.5 ns (16 ns in shift)
 
 The symbol port's budgets are wide because the demapper registers on its own side, across the turbo decoder's
-memories. This leaves ``sym_ready`` a short path inside the block, which run F8 meets at the slow corner by 0.178 ns
-(figures table). An APB output never depends on an APB input in the same cycle, so every access takes one wait
+memories. This leaves ``sym_ready`` a short path inside the block, which run R5 meets at the slow corner by 0.166 ns
+(F8: 0.178 ns; figures table). An APB output never depends on an APB input in the same cycle, so every access takes one wait
 state (interface, section APB access).
 
 In chip terms, an input may arrive at the block's pin up to its budget plus the mean register arrival after the
@@ -313,70 +313,67 @@ On run F8's database the check passed: 402 port slacks compared at each corner, 
 slow (``est_ready`` setup). On run F4's views it failed, as it should, on an abstract with ``sym_ready`` moved 10 um
 north (``every pin has the database's shapes and positions, differing: sym_ready``) and on a slow model whose
 ``sym_ready`` setup arc was raised by 0.2 ns (``slow sym_ready: setup slack -0.147 ns in the model, 0.052 ns in the
-block``). It also failed on an empty views folder. On run R4's database it passed too: 402 port slacks compared at each corner,
-the largest difference -0.050 ns at slow (``est_ready`` setup).
+block``). It also failed on an empty views folder. On the databases of runs R4 and R5 it passed too: 402 port slacks
+compared at each corner, the largest difference -0.050 ns at slow (``est_ready`` setup) on both.
 
 What is signed off
 ------------------
 
-Release 1.1 (commit 21f6989, run F8) ends in SIGNOFF PASS: setup, hold, clocks, slew, capacitance, fanout, power, IR
-drop, DRC and LVS pass in both modes at every corner. The figures below are those of run F8. One item of the plan
-stands on the pending list as a note: the SRAM clock lead is 1.643 ns at slow against the planned 1.1 ns, and SRAM
-input hold is met (+0.383 ns at slow, +0.124 ns at fast).
-
-The sign-off command times with the standard-cell Liberty of the flow platform, revision 0.1.3. The kit installed with
-the block ships revision 0.1.4, and eleven cells differ in their tables. On run F8's database with the sign-off
-parasitics, revision 0.1.4 reads setup -0.107 ns at slow in func (0.1.3: +0.187 ns) and hold +0.092 ns at fast (0.1.3:
-+0.111 ns), so release 1.1 misses setup on 0.1.4 by 0.107 ns on four lane-accumulator endpoints. If you time the chip
-on 0.1.4, use the next release. The timing models of ``make views`` are written on 0.1.4.
-
-The next release, 1.2, is not signed off. Its latest clean run, R4, built commit c40b2f6. It meets setup and hold in
-both modes at every corner on both revisions, on the sign-off parasitics:
+Release 1.2 (commit f32c23f, run R5) ends in SIGNOFF PASS: setup, hold, clocks, slew, capacitance, fanout, power, IR
+drop, DRC and LVS pass in both modes at every corner. The sign-off command times with the standard-cell Liberty of the
+flow platform, revision 0.1.3. The kit installed with the block ships revision 0.1.4, and eleven cells differ in their
+tables. The block's own timing script times R5's routed database on both revisions with the sign-off command's
+parasitics, and setup and hold are met in both modes at every corner on each:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run R4, mode ``func``
+   * - Run R5, mode ``func``
      - Revision 0.1.3 (sign-off)
      - Revision 0.1.4 (kit)
    * - Setup slack at slow, typical, fast (ns)
-     - +0.179, +1.243, +1.849
-     - +0.034, +1.174, +1.776
+     - +0.182, +1.244, +1.850
+     - +0.034, +1.175, +1.777
    * - Hold slack at slow, typical, fast (ns)
-     - +0.300, +0.191, +0.112
-     - +0.253, +0.153, +0.084
+     - +0.299, +0.191, +0.112
+     - +0.253, +0.153, +0.085
    * - Worst data transition at slow (ns, limit 1.0)
-     - 0.994
-     - 0.996
+     - 0.990
+     - 0.997
 
-Mode ``shift`` has setup slack from +2.62 ns and the same hold slack. Its sign-off fails on one pin: the SRAM output
-``u_smp1.u_macro/A_DOUT[36]`` drives 64.32 fF at slow against the macro's 64 fF. Its views are those of the table
-below where the table says so; they are not a release.
+Mode ``shift`` has setup slack from +2.62 ns and the same hold slack on each revision. Time the chip on either
+revision; on 0.1.4 the block's setup margin at slow is 0.034 ns, on ``u_feedback.read_select_q[1]`` to
+``u_feedback.partial_im_q[10]``, inside the block. The timing models of ``make views`` are written on 0.1.4.
+
+One item of the plan stands on the pending list as a note: the SRAM clock lead is 1.888 ns at slow against the planned
+1.1 ns, and SRAM input hold is met (+0.393 ns at slow, +0.125 ns at fast).
+
+Release 1.1 (commit 21f6989, run F8) was signed off on revision 0.1.3 alone. On revision 0.1.4 it misses setup by
+0.107 ns at slow in func, on four lane-accumulator endpoints (0.1.3: +0.187 ns); use release 1.2.
 
 Figures
 -------
 
-The figures below come from run F8 (routed database of commit f9da876, the release run of release 1.1) and run R4
-(routed database of commit c40b2f6, not a release, since its sign-off failed on one SRAM output). Sign-off figures come
-from ``make signoff SIGNOFF_FLAGS=--record``, and view figures from the scripts of ``make views`` and ``make
-check-views`` on the same database with the sign-off parasitics; R4's views were built and checked after its run, and
-the check passed. Times are in ns, at slow, typical and fast unless a row says
-otherwise.
+The figures below come from run F8 (routed database of commit f9da876, the release run of release 1.1) and run R5
+(routed database of commit f32c23f, the release run of release 1.2). Sign-off figures come from ``make signoff
+SIGNOFF_FLAGS=--record``, and view figures from the scripts of ``make views`` and ``make check-views`` on the same
+database with the sign-off parasitics; R5's views were built and checked after its run, and the check passed. Times
+are in ns, at slow, typical and fast unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run F8
-     - Run R4
+     - Run R5
      - Source
    * - ``core_clk`` insertion at the clock pin, minimum and maximum over every sink
      - 0.327 and 2.676, 0.219 and 1.869, 0.160 and 1.386
-     - 0.337 and 2.961, 0.223 and 1.995, 0.160 and 1.443
+     - 0.337 and 2.960, 0.223 and 1.995, 0.160 and 1.444
      - timing models
    * - ``core_clk`` register arrival, earliest, mean and latest
      - 1.894, 2.243 and 2.647; 1.237, 1.457 and 1.843; 0.861, 1.012 and 1.360
-     - 2.208, 2.479 and 2.928; 1.407, 1.607 and 1.968; 0.971, 1.115 and 1.418
+     - 2.213, 2.481 and 2.927; 1.410, 1.608 and 1.968; 0.973, 1.116 and 1.417
      - ``suleja_jd_CORNER.clocks``
    * - ``apb_clk`` insertion at the clock pin, minimum and maximum
      - 2.056 and 2.216, 1.279 and 1.408, 0.858 and 0.943
@@ -388,28 +385,28 @@ otherwise.
      - ``suleja_jd_CORNER.clocks``
    * - Mean register arrival with ``sg13g2_buf_4`` on the clock pin, ``core_clk`` and ``apb_clk``
      - 2.374 and 2.197, 1.540 and 1.368, 1.063 and 0.917
-     - 2.606 and 2.391, 1.688 and 1.492, 1.165 and 1.003
+     - 2.607 and 2.391, 1.689 and 1.492, 1.167 and 1.003
      - sign-off, ``clocks``
    * - Port skew at the registers, ``core_clk``, at slow
      - 0.359
-     - 0.275
+     - 0.273
      - sign-off, ``clocks``
    * - Worst port setup slack at slow, samples, estimates, ``est_ready``, ``sym_ready``, symbol outputs, APB in and
        out, scan in and out
      - 2.385, 0.578, 1.847, 0.178, 0.834, 5.010 and 9.877, 1.244 and 1.653
-     - 2.717, 0.538, 3.513, 0.163, 1.606, 5.183 and 10.069, 1.527 and 2.427
+     - 2.716, 0.540, 3.510, 0.166, 1.603, 5.174 and 10.070, 1.525 and 2.391
      - ``make check-views``, block with the constraints' derates
    * - Worst port hold slack at fast, same order
      - 0.121, 0.068, 0.757, 0.095, 0.275, 0.085 and 0.129, 0.125 and 0.286
-     - 0.084, 0.077, 0.243, 0.102, 0.279, 0.085 and 0.121, 0.086 and 0.251
+     - 0.081, 0.077, 0.244, 0.102, 0.279, 0.085 and 0.121, 0.088 and 0.249
      - ``make check-views``, block with the constraints' derates
    * - Setup slack, mode ``func``
      - +0.187, +1.244, +1.831
-     - +0.179, +1.243, +1.849
+     - +0.182, +1.244, +1.850
      - sign-off, ``slack``
    * - Hold slack, mode ``func`` and mode ``shift``
      - +0.366 and +0.366, +0.212 and +0.212, +0.111 and +0.111
-     - +0.300 and +0.300, +0.191 and +0.191, +0.112 and +0.113
+     - +0.299 and +0.299, +0.191 and +0.191, +0.112 and +0.112
      - sign-off, ``slack``
    * - Model against block, largest port slack difference
      - -0.048, -0.030, -0.020 (``est_ready`` setup)
@@ -421,7 +418,7 @@ otherwise.
      - ``make check-views``
    * - With 5% derates on the model, input setup and input hold reading better than in the block
      - up to 0.399 and 0.233, 0.244 and 0.144, 0.155 and 0.096
-     - up to 0.400 and 0.216, 0.246 and 0.136, 0.158 and 0.093
+     - up to 0.401 and 0.213, 0.246 and 0.136, 0.158 and 0.093
      - ``make check-views``
    * - Scan chains
      - 8 chains of 1,149 to 1,150 flip-flops
@@ -429,7 +426,7 @@ otherwise.
      - ``reports/scan_chains.txt``
    * - Power at typical over the workload
      - 77.86 mW, of it 30.18 mW in the clock network and 11.33 mW in the macros, leakage 0.023 mW
-     - 78.13 mW, of it 29.67 mW in the clock network and 11.32 mW in the macros, leakage 0.024 mW
+     - 78.14 mW, of it 29.68 mW in the clock network and 11.32 mW in the macros, leakage 0.024 mW
      - sign-off, ``power``
    * - Static IR drop, worse rail
      - 0.147% (1.76 mV), so the block uses 7.3% of the 2% limit
@@ -437,5 +434,5 @@ otherwise.
      - sign-off, ``ir``
    * - Cells and utilization
      - 89,227 cells at 61.6%, none outside the approved list
-     - 91,218 cells at 62.4%, none outside the approved list
+     - 91,230 cells at 62.4%, none outside the approved list
      - sign-off, ``size``, and ``make own-cells``

@@ -608,3 +608,14 @@ records only.
      - 91,230
      - 1.476
      - full-pass-r4
+   * - R5
+     - commit f32c23f (RTL, constraints and flow of c6e98a6), clean checkout; release run of release 1.2
+     - sign-off: SIGNOFF PASS, 29 checks passed; every project script passes
+     - +0.182 on 0.1.3, +0.034 on 0.1.4 (sign-off parasitics)
+     - 0.00
+     - +0.112 on 0.1.3, +0.085 on 0.1.4
+     - 0
+     - 0
+     - 91,230
+     - 1.476
+     - full-pass-r5

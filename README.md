@@ -4,77 +4,72 @@ Suleja-JD is the joint detector of a TD-SCDMA handset modem: a blockwise decisio
 timeslot of two-antenna chip samples and the channel estimates of up to 16 codes into soft symbols. It is one flat
 block, `suleja_jd`, with ten single-port SRAM macros, closed in IHP SG13G2 on the yield-approved cell subset at 115 MHz.
 
-![Routed layout, run R4](runs/final-r4.png)
+![Routed layout, run R5](runs/final-r5.png)
 
-The picture is the routed and filled layout of run R4: the west column holds the sample, response and generator
+The picture is the routed and filled layout of run R5: the west column holds the sample, response and generator
 memories, the east column the feedback-tap and feedforward-tap memories. The logic fills the centre band and the
 channels along the macros' pin edges, and fill cells cover the remaining rows.
 
 ## Releases
 
-Release 1.1 is commit 21f6989 (RTL, constraints and flow of commit f9da876), signed off by run F8 with **SIGNOFF
-PASS**. It is still the signed-off release.
+Release 1.2 is commit f32c23f (RTL, constraints and flow of commit c6e98a6), signed off by run R5 with **SIGNOFF
+PASS**. R5 built it from a clean checkout with an empty build folder (`make signoff SIGNOFF_FLAGS=--record`): 29
+checks of the sign-off command passed and five were not applicable (lock, frozen, levels, faults, record), and every
+project script passed, the timing script among them, which shows setup and hold met in both modes at every corner on
+both Liberty revisions, with no data transition over 1.0 ns (run record "Full pass R5 (release 1.2)"). It is the
+signed-off release.
 
-Release 1.2 is not signed off yet. Its latest clean run, R4, built commit c40b2f6 from a clean checkout with an empty
-build folder (`make signoff SIGNOFF_FLAGS=--record`) and ended in **SIGNOFF FAIL** on one check: 28 checks passed, and
-electrical failed on one SRAM output bit, `u_smp1.u_macro/A_DOUT[36]`, at 64.32 fF against 64 fF at slow. Every project
-script passed, the timing script among them, which shows setup and hold met in both modes at every corner on both
-Liberty revisions, with no data transition over 1.0 ns. Commit c6e98a6 repairs such outputs in the ECO stage; it has
-not been built from a clean checkout (trial E1 below). Earlier attempts: R1 (commit b5ecd26) failed clocks and
-electrical on one pin each, R2 (commit 228f2e5) stopped in the ECO stage, R3 (commit bf2c2b7) was stopped. Release 1.0
-(commit 3b33d9e, run F7) was not signed off.
-
-Trial E1 reran the ECO stage of commit c6e98a6 on R4's routed database, then fill, GDS, the sign-off command and the
-project's scripts (run record "Full pass R4", section Trial E1). Electrical, clocks, slack, DRC, LVS and every other
-check of the command passed, and so did every project script (setup +0.182 ns on 0.1.3 and +0.034 ns on 0.1.4 at
-slow); the command's verdict was still FAIL, on `record` alone, since its clone held R1's record, whose excepted
-endpoint count (3,420) R4 and E1 (3,414) no longer match. E1 is not a release: its build folder was not empty. The
-release run of 1.2 that remains is `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of this commit.
+Release 1.1 is commit 21f6989 (RTL, constraints and flow of commit f9da876), signed off by run F8 with SIGNOFF PASS
+on Liberty revision 0.1.3; it misses setup on revision 0.1.4 by 0.107 ns. Attempts at 1.2 before R5: R1 (commit
+b5ecd26) failed clocks and electrical on one pin each, R2 (commit 228f2e5) stopped in the ECO stage, R3 (commit
+bf2c2b7) was stopped, R4 (commit c40b2f6) failed electrical on one SRAM output bit (64.32 fF against 64 fF), and trial
+E1 ran the ECO stage of commit c6e98a6 on R4's routed database. Release 1.0 (commit 3b33d9e, run F7) was not signed
+off. No release is tagged; each is found by its commit.
 
 ## Targets and results
 
-Figures come from run R4 on commit c40b2f6, measured by `make signoff SIGNOFF_FLAGS=--record` on its routed database
-(run record "Full pass R4"), unless a row says otherwise. Timing on Liberty revision 0.1.4 comes from the project's
-`make own-timing-revisions`, which times the block on the sign-off command's parasitics. The sign-off command itself
-reads revision 0.1.3.
+Figures come from run R5 on commit f32c23f, measured by `make signoff SIGNOFF_FLAGS=--record` on its routed database
+(run record "Full pass R5 (release 1.2)"), unless a row says otherwise. Timing on Liberty revision 0.1.4 comes from the
+project's `make own-timing-revisions`, which times the block on the sign-off command's parasitics. The sign-off command
+itself reads revision 0.1.3.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| core_clk, revision 0.1.3 | 8.70 ns (115 MHz) | setup WNS +0.179 ns at slow in func, +1.243 ns at typical, +1.849 ns at fast; shift +2.679, +4.903, +6.182 ns | R4, `slack` |
-| core_clk, revision 0.1.4 | 8.70 ns (115 MHz) | setup WNS +0.034 ns at slow in func, +1.174 ns at typical, +1.776 ns at fast; shift +2.622, +4.860, +6.148 ns | R4, `make own-timing-revisions` |
-| Hold, revision 0.1.3 | no violation | func and shift +0.300 ns at slow, +0.191 ns at typical, +0.112 ns at fast | R4, `slack` |
-| Hold, revision 0.1.4 | no violation | func and shift +0.253 ns at slow, +0.153 ns at typical, +0.084 ns at fast | R4, `make own-timing-revisions` |
-| Data transitions | at most 1.0 ns at slow (specification, section Data transitions) | worst 0.994 ns on 0.1.3 and 0.996 ns on 0.1.4, no data pin over | R4, `make own-timing-revisions` |
-| Port skew and clock slew | within the command's limits | port skew 0.275 ns (limit 0.5 ns), register skew 0.720 ns, worst register clock slew 101.1 ps (limit 150 ps) | R4, `clocks` |
-| Slew, capacitance, fanout | within Liberty's and the constraints' limits | **`u_smp1.u_macro/A_DOUT[36]` 64.32 fF at slow against 64 fF, fails**; no other miss | R4, `electrical` |
-| Full-load slot, four lanes | at most 30,000 cycles | 29,734 cycles (`bench_slot_cycles`) | R4, `bench` |
-| Decision loop | at most 5 cycles | 3 cycles at all 42 block boundaries | R4, `make own-loop` |
-| Bench runs | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and routed netlists | R4, `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | 99.03% of lines, 98.64% of branches | R4, `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | R4, `mutants` |
-| RTL against the routed netlist | equivalent | pass | R4, `rtl` |
-| Synthesized against routed netlist | equivalent | pass (6 of 6) | R4, `equiv` |
-| Starting utilization | 52% | 52.0% at freeze (core 2,599.68 by 1,629.18 um); 51.9% on the synthesized netlist of R1 and R4 (`make flow-check`), 62.4% routed with fill excluded | R4 |
-| Die area | at most 4,320,400 um2 | 4,320,324 um2 (2,619.68 by 1,649.18 um) | R4, `goals` |
-| Cells | planned 32,000 | 65,355 at synthesis, without ABC's buffers, which the floorplan stage removes (specification, section Size); 91,218 routed | R4, `size` |
-| Cells outside the approved list | zero in the routed netlist | zero in the routed netlist and database; the approved list holds 61 cells | R4, `make own-cells` |
-| Global route | no overflow | 0 on every layer | R4 |
-| Routing | no violation | pass, 0 router violations | R4, `routing` |
-| Antennas | no violation | pass | R4, `antenna` |
-| Power | reported | 78.13 mW at typical over the workload, 29.67 mW of it in the clock network | R4, `power` |
-| Static IR drop | within 2% per rail | 0.117% (1.40 mV) on the worse rail, fed over the TopMetal2 pin straps | R4, `ir` |
-| DRC | clean | 0 violations; density not checked by the command | R4, `drc` |
-| LVS | clean | pass | R4, `lvs` |
-| Crossings and structure | pass | 11 of 11 and 7 of 7 | R4 |
-| Generated files | equal to a fresh build | job table and 40 case files, 41 of 41 | R4, `rebuilt` |
-| SRAM clock lead | about 1.1 ns at slow | 1.887 ns at slow on the sign-off extraction (SRAM pins 0.491 to 1.146 ns against 2.768 ns mean register), 0.813 ns at fast; SRAM input hold at least +0.393 ns at slow and +0.125 ns at fast | R4, `make own-clock-tree` |
-| Clock trees | within the fanout limit | no clock net over 8 loads; core_clk registers 2.473 to 3.245 ns at slow, apb_clk 2.472 to 2.557 ns | R4, `make own-clock-tree` |
-| Scan | eight balanced chains | 8 chains of 1,149 to 1,150 flip-flops; the shift simulation passes on the routed netlist | R4, `make scan-sim` |
-| Hand-off views | checked against the database | `make check-views` passes on R4's views, built after its run: abstract, copies, and models at three corners within 0.08 ns of the block (largest -0.050 ns) | R4, `make check-views` |
+| core_clk, revision 0.1.3 | 8.70 ns (115 MHz) | setup WNS +0.182 ns at slow in func, +1.244 ns at typical, +1.850 ns at fast; shift +2.680, +4.904, +6.182 ns | R5, `slack` |
+| core_clk, revision 0.1.4 | 8.70 ns (115 MHz) | setup WNS +0.034 ns at slow in func, +1.175 ns at typical, +1.777 ns at fast; shift +2.623, +4.860, +6.148 ns | R5, `make own-timing-revisions` |
+| Hold, revision 0.1.3 | no violation | func and shift +0.299 ns at slow, +0.191 ns at typical, +0.112 ns at fast | R5, `slack` |
+| Hold, revision 0.1.4 | no violation | func and shift +0.253 ns at slow, +0.153 ns at typical, +0.085 ns at fast | R5, `make own-timing-revisions` |
+| Data transitions | at most 1.0 ns at slow (specification, section Data transitions) | worst 0.990 ns on 0.1.3 and 0.997 ns on 0.1.4, no data pin over | R5, `make own-timing-revisions` |
+| Port skew and clock slew | within the command's limits | port skew 0.273 ns (limit 0.5 ns), register skew 0.715 ns, worst register clock slew 104.2 ps (limit 150 ps) | R5, `clocks` |
+| Slew, capacitance, fanout | within Liberty's and the constraints' limits | no miss; worst SRAM output load 58.87 fF at slow against 64 fF, worst data transition 0.99 ns against 1.0 ns | R5, `electrical` |
+| Full-load slot, four lanes | at most 30,000 cycles | 29,734 cycles (`bench_slot_cycles`) | R5, `bench` |
+| Decision loop | at most 5 cycles | 3 cycles at all 42 block boundaries | R5, `make own-loop` |
+| Bench runs | all pass | 16 of 16 on the RTL, 24 of 24 on the synthesized and routed netlists | R5, `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 99.03% of lines, 98.64% of branches | R5, `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | R5, `mutants` |
+| RTL against the routed netlist | equivalent | pass | R5, `rtl` |
+| Synthesized against routed netlist | equivalent | pass (6 of 6) | R5, `equiv` |
+| Starting utilization | 52% | 52.0% at freeze (core 2,599.68 by 1,629.18 um); 51.9% on the synthesized netlist of R1, R4 and R5 (floorplan check), 62.4% routed with fill excluded | R5 |
+| Die area | at most 4,320,400 um2 | 4,320,324 um2 (2,619.68 by 1,649.18 um) | R5, `goals` |
+| Cells | planned 32,000 | 65,355 at synthesis, without ABC's buffers, which the floorplan stage removes (specification, section Size); 91,230 routed | R5, `size` |
+| Cells outside the approved list | zero in the routed netlist | zero in the routed netlist and database; the approved list holds 61 cells | R5, `make own-cells` |
+| Global route | no overflow | 0 on every layer | R5 |
+| Routing | no violation | pass, 0 router violations | R5, `routing` |
+| Antennas | no violation | pass | R5, `antenna` |
+| Power | reported | 78.14 mW at typical over the workload, 29.68 mW of it in the clock network | R5, `power` |
+| Static IR drop | within 2% per rail | 0.117% (1.40 mV) on the worse rail, fed over the TopMetal2 pin straps | R5, `ir` |
+| DRC | clean | 0 violations; density not checked by the command | R5, `drc` |
+| LVS | clean | pass | R5, `lvs` |
+| Crossings and structure | pass | 11 of 11 and 7 of 7 | R5 |
+| Generated files | equal to a fresh build | job table and 40 case files, 41 of 41 | R5, `rebuilt` |
+| SRAM clock lead | about 1.1 ns at slow | **1.888 ns at slow**, open (signoff/pending `sram_clock_lead`): SRAM pins 0.491 to 1.146 ns against 2.770 ns mean register on the sign-off extraction, 0.814 ns at fast; SRAM input hold at least +0.393 ns at slow and +0.125 ns at fast | R5, `make own-clock-tree` |
+| Clock trees | within the fanout limit | no clock net over 8 loads; core_clk registers 2.478 to 3.244 ns at slow, apb_clk 2.472 to 2.557 ns | R5, `make own-clock-tree` |
+| Scan | eight balanced chains | 8 chains of 1,149 to 1,150 flip-flops; the shift simulation passes on the routed netlist | R5, `make scan-sim` |
+| Hand-off views | checked against the database | `make check-views` passes on R5's views, built after its run: abstract, copies, and models at three corners within 0.08 ns of the block (largest -0.050 ns) | R5, `make check-views` |
 
 ## Status
 
-The signed-off release is 1.1 (run F8). RTL freeze is declared at commit 0b267f0, with the core of 2,599.68 by
+The signed-off release is 1.2 (commit f32c23f, run R5). RTL freeze is declared at commit 0b267f0, with the core of 2,599.68 by
 1,629.18 um and the die of 2,619.68 by 1,649.18 um (4,320,324 um2) that 52% utilization gave on that netlist; the flow
 keeps this outline (`frozen_core` in the block's setup), and the locked limits hold it as the `die_area_um2` goal. RTL
 changes after freeze need a reason from a report, a review finding or a failing test: commit 98f38f5 gives the lane
@@ -83,31 +78,33 @@ reciprocal square root off its seed path after run F7 missed setup there, and co
 accumulators from prefix adders that synthesis keeps, because lane 3's accumulator was the flow's worst path after
 the ECO stage in run F8 (run record "Full pass F8 (release 1.1)", section The lane accumulator).
 
-Closed in runs R1 and R4, since run F8:
+Closed in runs R1, R4 and R5, since run F8:
 
 - Timing on both Liberty revisions. Every timing stage of the flow reads each corner on 0.1.4 and 0.1.3 and repairs to
   the worse, and `make own-timing-revisions` shows setup and hold met in both modes at every corner on both (F8: -0.107
-  ns at slow on 0.1.4; R1 +0.010 ns, R4 +0.034 ns). The pending row `flow_liberty_revision` is removed.
+  ns at slow on 0.1.4; R1 +0.010 ns, R4 and R5 +0.034 ns). The pending row `flow_liberty_revision` is removed.
 - Data transitions at most 1.0 ns at slow (F8: 2,285 pins over it, up to 2.45 ns), set in both modes' constraints.
 - The response bank's write-data select. The global placer had spilled 19 of its 64 selects into W1, on the far side
   of two macros from their registers in W2. After global placement such logic is now moved to its loads' channel. In
   R1 two selects stayed in W1, held there by a buffer of the placer's timing repair, and one of them was R1's worst
   path at sign-off (+0.104 ns). Commit bf2c2b7 lets the pull leave such a buffer in any channel (trial PL8): R4 has
-  none of the selects in W1 (36 in W2 and 28 in the centre band on its routed database), and none of their paths is among the worst on either revision (run record "Placement and
+  none of the selects in W1 (36 in W2 and 28 in the centre band on its routed database; R5 repeats R4 through
+  routing), and none of their paths is among the worst on either revision in R4 or R5 (run record "Placement and
   clock-tree trials for release 1.2", section The select left in W1 in run R1).
 - Register clock slew. R1 failed the clocks check on `u_sample_writer.wr_wdata[62]` (190.5 ps at typical against 150
-  ps); the ECO stage now buffers each register clock pin over 150 ps at slow, and R4 passes clocks (worst 101.1 ps).
-  The pending row `clocks` is removed.
+  ps); the ECO stage now buffers each register clock pin over 150 ps at slow, and R4 and R5 pass clocks (R5: worst
+  104.2 ps). The pending row `clocks` is removed.
+- SRAM output load. R1 and R4 failed electrical on one SRAM output bit each (64.57 and 64.32 fF against 64 fF): the
+  SRAMs give their capacitance limit on the output bus, and the flow's timer applies none to the bits. Commit c6e98a6
+  buffers each SRAM output over 60.8 fF in the ECO stage (six in R5), and R5 passes electrical (worst 58.87 fF). The
+  pending row `electrical` is removed.
 - The approved list follows the qualification's five rules exactly (61 cells), and the block's own choice to leave
   `sg13g2_lgcp_1` unused stands in its don't-use list with its reason.
 
 Open, with their figures in `signoff/pending`:
 
-- electrical: `u_smp1.u_macro/A_DOUT[36]` loads 64.32 fF at slow against the macro's 64 fF in R4 (R1: another bit,
-  64.57 fF). The SRAMs give their capacitance limit on the output bus, and the flow's timer applies none to the bits,
-  so no stage repaired them. Commit c6e98a6 buffers each SRAM output over 60.8 fF in the ECO stage; trial E1
-  on R4's routed database passed electrical with it, and it is not yet built from a clean checkout.
-- The SRAM lead is above the planned 1.1 ns at slow (figures table); SRAM input hold and setup are met.
+- The SRAM lead is 1.888 ns at slow in R5, above the planned 1.1 ns (figures table); SRAM input hold and setup are
+  met.
 - The 16-code two-path slot has 37 wrong decision components at two Schur steps. Three steps decide it without error
   and would cost about 1,800 cycles a slot (specification, section Step count of the two-path slot).
 - The midamble case meets its 1-LSB bound only in the first decided block of each field.
@@ -115,18 +112,22 @@ Open, with their figures in `signoff/pending`:
   macro's read enable (13). Each fails a unit test, which the mutants check does not run.
 - The design is about twice its planned cell count (specification, section Size).
 
+These rows are the project's own and do not name a check of the sign-off command, so its verdict on R5 is PASS with
+them open. `signoff run --release`, which bars any open row, has not been run on R5's database as of this commit.
+
 Weaknesses noticed and not changed:
 
-- The clock-tree stage's step for registers on port paths has not yet changed a tree: in R4 its buffers widened the
-  estimated spread (0.326 to 0.386 ns), so it kept the tree as built, and sign-off read a port skew of 0.275 ns.
-- R4's setup margin on revision 0.1.4 is +0.034 ns at slow (`u_feedback.read_select_q[1]` to
-  `u_feedback.partial_im_q[10]`), and its worst data transition is 0.996 ns.
-- The ECO stage's first round in R4 read -1.696 ns at slow after rerouting, from -0.416 ns before it; its second round
-  met every limit. A release run depends on that second round.
+- The clock-tree stage's step for registers on port paths has not yet changed a tree: in R4 and R5 its buffers widened
+  the estimated spread (0.326 to 0.386 ns), so it kept the tree as built, and sign-off read a port skew of 0.273 ns in
+  R5.
+- R5's setup margin on revision 0.1.4 is +0.034 ns at slow (`u_feedback.read_select_q[1]` to
+  `u_feedback.partial_im_q[10]`), and its worst data transition is 0.997 ns against the 1.0 ns limit.
+- The ECO stage's first round in R5 read -1.722 ns at slow after rerouting, from -0.416 ns before it; its second round
+  met setup and the third met every limit. A release run depends on those later rounds, and the stage took 42 minutes.
 - The clock buffer that the ECO stage puts half way to a slow register clock pin can be legalized into another
   channel: on R2's routed database `u_sample_writer.wr_wdata[62]` still slewed 181 ps at slow behind its first buffer
   and needed a second.
-- The lock check is not applicable in a clone outside the project folder, where R4 ran; `signoff run --only lock` in the
+- The lock check is not applicable in a clone outside the project folder, where R5 ran; `signoff run --only lock` in the
   project folder passes 3 of 3 on the commit that carries this README.
 
 The flow runs from synthesis through scan stitching, the clock trees with the early SRAM branch and the APB delay,
@@ -168,7 +169,7 @@ The project needs these installed tools: `signoff` (the sign-off command, versio
 platform at `$FLOW_HOME` (for its standard-cell Liberty, revision 0.1.3), Yosys 0.69 with `read_slang`,
 OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`. Make `build/` a link to a scratch folder before long runs. `runs/signoff.csv` is written by `signoff run --record`
-(run R4), and the record check compares later runs with it.
+(run R5), and the record check compares later runs with it.
 
 ## Documents
 
