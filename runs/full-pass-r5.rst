@@ -100,6 +100,25 @@ Worst setup paths at slow in func, from the timing script's reports on the sign-
 
 Worst data transition at slow: 0.990 ns on 0.1.3 and 0.997 ns on 0.1.4 (``_080865_/A2``), none over 1.0 ns.
 
+Release bars
+------------
+
+After the run, ``signoff run signoff/suleja_jd.toml --release --out /var/cache/suleja_jd/rel5`` ran in R5's clone on
+the same build folder, on the ``runs/signoff.csv`` that R5 had just written:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1068 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS suleja_jd: 30 passed; not applicable: lock, frozen, levels, faults
+
+Every check passed again, and ``record`` compared the figures with R5's own record. Under ``--release`` the command
+left the kit's extra DRC rules out for a block of this size; R5's own sign-off run ran them (six extra decks beside
+the front, back and wells decks, all passing), and its ``drc`` took 2,098 s against 1,068 s here. The release verdict of 1.2 stands on R5's run; this run adds the release
+bars' PASS.
+
 Views
 -----
 

@@ -113,7 +113,9 @@ Open, with their figures in `signoff/pending`:
 - The design is about twice its planned cell count (specification, section Size).
 
 These rows are the project's own and do not name a check of the sign-off command, so its verdict on R5 is PASS with
-them open. `signoff run --release`, which bars any open row, has not been run on R5's database as of this commit.
+them open. `signoff run --release` on R5's database, run afterwards in R5's clone, also ended in SIGNOFF PASS, with
+`record` now compared with R5's record (17 of 17) and 30 checks passed (run record "Full pass R5 (release 1.2)",
+section Release bars).
 
 Weaknesses noticed and not changed:
 
