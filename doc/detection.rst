@@ -229,7 +229,7 @@ powers of four, where ``m`` is clamped at 2047 and the exact value is 2048. The 
      - Written by
    * - ``A``
      - builder output, 12 significant bits
-     - response builder, ``copy_a``
+     - response builder
    * - ``R0``, ``R1``, ``D``
      - ``(sum conj(a12) a12) >> NSH``, plus ``NOISE`` on the diagonal of ``R0``
      - ``corr0``, ``corr1``
@@ -270,7 +270,7 @@ code 1's 88 components decided wrong. With ``FLOOR`` 257 code 1 is flagged, ``v1
 at most 0.07 of ``d0``, and no decision is wrong. The soft values of a floored code are scaled down, but they no longer
 carry the other codes.
 
-``z`` is about ``G d`` and so grows with the square root of the largest diagonal, which ``norm`` places anywhere in
+``z`` is about ``G d`` and so grows with the square root of the largest diagonal, which ``NSH`` places anywhere in
 2^13 to 2^14. In 90 random full-load slots at 24 sample steps rms (30 each with every code 16QAM, mixed and every code
 QPSK, on two-user multipath and exponential channels, ``NOISE`` 16 and 2 steps of noise rms), the largest ``|z12|`` was
 1,495 of 2,047, which is 2.7 dB of headroom, and no value of ``z`` saturated. The 3 dB range of the diagonal uses most
@@ -290,7 +290,8 @@ of that headroom, so a slot whose diagonal lies near 2^14 with 16QAM on its stro
      - Smallest pivot, in units of ``R0``, and the smallest for which the diagonal of ``H`` fits in 12 bits
    * - ``NSH``
      - ``max(1, bitlength(max) - 14)``
-     - ``max`` is the largest diagonal of ``A^H A`` in product units, found by ``norm``
+     - ``max`` is the largest diagonal of ``A^H A`` in product units, which the response builder sums over chips 0 to
+       30 of both antennas
    * - ``NOISE``
      - register, units of ``R0``
      - Noise variance over symbol power, scaled like ``R0``. A largest diagonal near 2^13.5 means that ``NOISE = 16``
@@ -302,7 +303,7 @@ of that headroom, so a slot whose diagonal lies near 2^14 with 16QAM on its stro
      - 1024
      - ``v`` and ``y`` per symbol unit
    * - ``STEP_CAP``
-     - 2
+     - 3
      - Largest number of Schur steps
    * - ``CONVERGED_LSB``
      - 2
@@ -337,12 +338,12 @@ read of a word that nothing has written in this slot, and on a read of a word th
      - rsp
      - 0-511
      - response builder
-     - copy_a, corr0, corr1, taps
+     - corr0, corr1, taps
    * - a_x, a_y
      - gen0, gen1
      - 0-255
-     - copy_a
-     - norm, corr0, corr1
+     - response builder
+     - corr0, corr1
    * - r0_x, r0_y
      - fft, fb0
      - 0-63
@@ -377,12 +378,12 @@ read of a word that nothing has written in this slot, and on a read of a word th
      - fb1, fb2
      - 64-127
      - inverse
-     - inverse
+     - inverse, copy_ht, output1
    * - ht_row
      - fft
      - 256-383
      - inverse
-     - copy_h, feedback, copy_ht
+     - copy_h, feedback
    * - h_x, h_y
      - fb1, fb2
      - 128-191
@@ -407,7 +408,7 @@ read of a word that nothing has written in this slot, and on a read of a word th
      - fft, rsp
      - 448-511
      - copy_ht
-     - output
+     - output2
    * - z
      - gen1
      - 0-183
@@ -425,9 +426,11 @@ read of a word that nothing has written in this slot, and on a read of a word th
      - feedback unit
 
 Regions that share words are used at different times. The lane array touches ``fb0`` to ``fb3`` only up to the
-``whiten`` operation, so that the feedback unit can read ``B`` while the lanes filter field 2. ``v_1`` takes the words
+``output1`` operation, so that the feedback unit can read ``B`` while the lanes filter field 2. ``v_1`` takes the words
 of ``q_y`` once ``filter2`` has ended. In this way the feedback unit reads ``v`` of field 2 from a bank that
-``output2`` only writes, while ``output2`` reads ``HT`` from the response bank in every term.
+``output2`` only writes, while ``output2`` reads ``HT`` from the response bank in every term. ``output1`` reads ``HT``
+from ``ht_temp`` instead, so that its writes of ``v`` to the response bank meet no read there. The feedback unit starts
+a slot only after ``output1``, so the feedback banks are free for it.
 
 Job program
 ~~~~~~~~~~~
@@ -443,16 +446,6 @@ has no downdate segment. Terms are counted per row and group.
      - Terms
      - Operands
      - Result
-   * - ``copy_a``
-     - 64, all
-     - copy, column order
-     - ``A[t][k]`` from resp value ``64k + t``
-     - ``A`` pair (a_x, a_y)
-   * - ``norm``
-     - 1, all
-     - 62 (``tmod`` 31)
-     - self on ``A`` pair
-     - ``NSH``
    * - ``corr0``
      - 16, upper
      - 62 (``tmod`` 31)
@@ -500,9 +493,9 @@ has no downdate segment. Terms are counted per row and group.
      - ``P`` pair
    * - ``copy_ht``
      - 16, all
-     - copy, row order
-     - ``HT`` row-major
-     - ``HT`` pair
+     - none
+     - init ``HT`` pair (ht_temp), shift 0
+     - ``HT`` pair (ht_x, ht_y)
    * - ``lead1``, ``lead2``
      - 1, all
      - 32, plus 32 in field 2
@@ -516,7 +509,7 @@ has no downdate segment. Terms are counted per row and group.
    * - ``output1``, ``output2``
      - 22 blocks x 1, all, ``output2`` reversed
      - ``4g`` to 15
-     - ``z_n``, ``HT`` pair
+     - ``z_n``, ``HT`` pair (ht_temp in field 1, ht_x and ht_y in field 2)
      - ``v_n`` in the response bank (field 1) or ``gen0`` (field 2)
 
 The engine rules (section Lane array engine) give every field of these operations, and the model's listing gives the

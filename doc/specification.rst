@@ -96,7 +96,10 @@ element index ``e`` of a sample is ``2 * chip + antenna``, so the word is ``e / 
 chips. Words 432 to 463 hold the midamble contributions as complex words, in the estimate set's order. Words 464 to
 511 are not used.
 
-Every write is a whole word. The wrappers tie ``A_BM`` high, ``A_DLY`` high and the BIST inputs inactive.
+Every write is a whole word, except the response builder's writes of ``a`` to ``gen0`` and ``gen1``, which write one
+complex value into one half of a word. The two 256-word wrappers of the generator banks therefore drive ``A_BM`` from a
+registered half-word mask, which is open for every other write. The other wrappers tie ``A_BM`` high, and every
+wrapper ties ``A_DLY`` high and the BIST inputs inactive.
 
 Memory wrappers
 ~~~~~~~~~~~~~~~
@@ -124,32 +127,37 @@ and its ``A_MEN`` stays low at every other time, including while the lane array 
    * - ``u_rsp``
      - The response builder, from the accepted header to the end of the build. The lane array in ``whiten``,
        ``copy_ht`` and ``output1``
-     - The lane array in ``copy_a``, ``corr0``, ``corr1``, ``taps``, ``filter1``, ``filter2``, ``output1`` and
-       ``output2``. The feedback unit (``v`` of field 1) during its slot, in cycles without a lane array request
+     - The lane array in ``corr0``, ``corr1``, ``taps``, ``filter1``, ``filter2`` and ``output2``. The feedback unit
+       (``v`` of field 1) during its slot, in cycles without a lane array request
    * - ``u_gen0``
-     - The lane array in ``copy_a``, ``solve``, ``taps`` and ``output2``
-     - The lane array in ``norm``, ``corr0``, ``corr1``, ``chol`` of step 1 on, ``solve``, ``feedback``, ``lead1``,
+     - The response builder (``a``, half words), from the accepted header to the end of the build. The lane array in
+       ``solve``, ``taps`` and ``output2``
+     - The lane array in ``corr0``, ``corr1``, ``chol`` of step 1 on, ``solve``, ``feedback``, ``lead1``,
        ``filter1``, ``lead2`` and ``filter2``. The feedback unit (``v`` of field 2) during its slot, in cycles
        without a lane array request
    * - ``u_gen1``
-     - The lane array in ``copy_a``, ``solve``, ``lead1``, ``filter1``, ``lead2`` and ``filter2``
-     - The lane array in ``norm``, ``corr0``, ``corr1``, ``chol`` of step 1 on, ``solve``, ``feedback``,
+     - The response builder (``a``, half words), from the accepted header to the end of the build. The lane array in
+       ``solve``, ``lead1``, ``filter1``, ``lead2`` and ``filter2``
+     - The lane array in ``corr0``, ``corr1``, ``chol`` of step 1 on, ``solve``, ``feedback``,
        ``filter1``, ``output1``, ``filter2`` and ``output2``
    * - ``u_fft``
      - The lane array in ``corr0``, ``corr1``, ``inverse``, ``taps``, ``whiten`` and ``copy_ht``
-     - The lane array in ``chol``, ``solve``, ``copy_h``, ``feedback``, ``copy_ht``, ``lead1``, ``filter1``,
-       ``output1``, ``lead2``, ``filter2`` and ``output2``
+     - The lane array in ``chol``, ``solve``, ``copy_h``, ``feedback``, ``lead1``, ``filter1``, ``lead2``, ``filter2``
+       and ``output2``
    * - ``u_fb0``
      - The lane array in ``corr0``, ``corr1``, ``solve`` and ``feedback``
      - The lane array in ``chol``, ``solve`` and ``whiten``. The feedback unit (taps) during its slot
    * - ``u_fb1``, ``u_fb2``
      - The lane array in ``chol``, ``inverse``, ``copy_h`` and ``feedback``
-     - The lane array in ``chol``, ``inverse``, ``taps`` and ``whiten``. The feedback unit (taps) during its slot
+     - The lane array in ``chol``, ``inverse``, ``taps``, ``whiten``, ``copy_ht`` and ``output1``. The feedback unit
+       (taps) during its slot
    * - ``u_fb3``
      - The lane array in ``chol`` and ``feedback``
      - The lane array in ``chol``, ``solve`` and ``inverse``. The feedback unit (taps) during its slot
 
-``u_fft`` therefore serves the lane array alone and is idle in ``copy_a`` and ``norm``. The ``jd_lane_array`` unit
+``u_fft`` therefore serves the lane array alone. The response builder writes ``gen0`` and ``gen1`` only while it owns
+the response buffer, which is after the slot before has left the feedback unit, so neither the lane array nor the
+feedback unit uses them then. The ``jd_lane_array`` unit
 test checks the lane array's rows of this table operation by operation against the model, and the pins of all ten
 macros at every access. The pins are not visible at the block's ports, so the top-level testbench cannot see a read
 enable held on during writes.
@@ -180,7 +188,7 @@ segment can be limited to one block index. Term ``t`` splits into ``t_low = t mo
 
 * Operand ``a`` comes from one bank. Its index is
   ``base + s_blk*b + s_row*r + s_grp*g + s_low*t_low + s_high*t_high``: a value index for format ``c16``, or an element
-  index for format ``smp8``. Format ``self`` takes each lane's own ``b_l`` conjugated, for a squared norm.
+  index for format ``smp8``.
 * Operands ``b_0`` and ``b_1`` are the two values of one word of bank ``X``, and ``b_2`` and ``b_3`` the two values of the
   word at the same address in bank ``Y``. The word address follows the same affine form.
 * Either operand can be conjugated, and a segment can subtract its products.
@@ -199,14 +207,20 @@ four bits are zero and a later ``x[15:4]`` is exact. Options then apply in this 
 * ``unit``: the lane whose column equals ``r`` and whose code is masked out gives ``ONE``.
 * ``pivot``: the lane whose column equals ``r`` sends ``p``, the real part of its 16-bit result (shift ``sh``, no
   ``r12``), to the reciprocal square root unit. The unit returns ``INV[r] = (m, e)`` for ``max(p, FLOOR)`` and flags code
-  ``r`` if ``p < FLOOR``. The lanes keep their accumulators until ``INV[r]`` is ready.
+  ``r`` if ``p < FLOOR``. The unit takes one pivot at a time.
 * ``scale``: every lane forms ``w = sat12(round(acc >> (e + 4)))`` from its accumulator for each component, then
   ``sat12(round((w * m) >> 10)) * 16``, with ``m`` and ``e`` from ``INV[r]``. In the group of a ``pivot``, the lane
   whose column equals ``r`` takes ``max(acc, FLOOR << sh)`` for its real part, so that the diagonal of the result is
   ``sqrt(max(p, FLOOR))``. An operation without ``pivot`` uses the ``INV`` values of the last ``pivot`` operation.
 * ``lzero``: lanes whose column is below ``r`` give zero.
-* ``norm``: with format ``self``, every lane takes part in the maximum of the real part of the accumulators, and at the
-  end of the operation ``NSH = max(1, bitlength(maximum) - 14)``.
+
+The lanes do not wait for ``INV[r]``. Each lane holds the pivot group's accumulator, bits 3 and up saturated to 20 bits
+per component, while the next groups and rows issue. Dropping bits 2 to 0 changes no rounding for ``e`` of 0 to 7, and
+a value that the hold clips still saturates the 12-bit result. The pivot group's scale pass issues from the hold once
+the unit has taken the pivot and given ``e``, and its ``m`` is ready before the pass multiplies. The last term of any
+other group of a ``scale`` operation issues only once ``INV`` of its row is valid, and a pivot group's last term waits
+while the pivot before it has not issued its scale pass. ``NSH`` is the value that the response builder gives with the
+slot.
 
 An operation writes its results to a destination in pair layout, to one in row-major layout, or to both. In pair
 layout, lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word at the same address in bank ``Y``, at
@@ -215,10 +229,13 @@ layout, lanes 0 and 1 form one word of bank ``X`` and lanes 2 and 3 the word at 
 ``+ 1``. Every address is taken modulo the bank size. The filter and output operations, for example, write ``z`` and
 ``v`` in row-major layout only.
 
-With ``drain`` set, the last term of each segment whose range ends at ``r`` waits until every write of the operation's
-earlier rows has reached its bank. That term reads row ``r-1`` of the operation's own output, and the earlier rows
-have landed by then because the row before waited the same way. Starting each row only after every write has landed
-is also correct, only slower.
+With ``drain`` set, the last term of each segment whose range ends at ``r`` in group ``g`` waits until every write of
+group ``g`` from the operation's earlier rows has reached its bank, and in a ``pivot`` operation also every write of
+group ``r/4``. That term reads row ``r-1`` of the operation's own output in group ``g`` (operand ``b``), and in
+``chol`` the value ``G[r-1][r]`` of group ``r/4`` (operand ``a``, row-major). Other terms read only earlier rows, which
+have landed because their own last terms waited the same way. A pivot group's result counts as outstanding until the
+writes of its scale pass have landed. Within a group, results land in row order. The groups of one row land in any
+order, and the pivot group may land last.
 
 An operation starts once every write of the operation before it has reached its bank.
 
@@ -239,14 +256,15 @@ of bank ``X`` and ``M[r][4g+2], M[r][4g+3]`` in the same word of bank ``Y``. In 
 
 .. include:: detection.rst
 
-Step count of the two-path slot
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Three Schur steps
+~~~~~~~~~~~~~~~~~
 
-The 16-code slot of case ``twopath`` (16QAM on every code, taps 0 and 15 equal on both antennas, no noise, ``NOISE``
-16) is the one slot of the cases that two Schur steps do not decide without error. The model decides it again with a
-higher step cap when you run ``python3 model/gen_cases.py --steps N twopath``, which prints the case's slot notes and
-writes no case files. The row for two steps is the case as generated. The two slots that carry code 0 alone are
-decided without error at every cap.
+Release 1.3 raises ``STEP_CAP`` from 2 to 3, so that the 16-code slot of case ``twopath`` (16QAM on every code, taps 0
+and 15 equal on both antennas, no noise, ``NOISE`` 16) is decided without error. It was the one slot of the cases that
+two steps left wrong. The convergence test is unchanged: after ``chol`` of step 1 or 2, a step whose ``INV`` values all
+repeat those of the step before skips its ``solve``, and the job goes on with ``inverse``. The model decides the slot
+again at any cap with ``python3 model/gen_cases.py --steps N twopath``, which prints the case's slot notes and writes no
+case files.
 
 .. list-table:: Case ``twopath``, 16-code slot, by step cap (model)
    :header-rows: 1
@@ -254,42 +272,143 @@ decided without error at every cap.
    * - Steps
      - Wrong decision components (of 1,408)
      - Soft SNR
-     - Program cycles
-     - Estimated ``bench_slot_cycles``
-   * - 2 (the design)
+   * - 2 (release 1.2)
      - 37
      - 14.2 dB
-     - 29,145
-     - 29,198
-   * - 3
+   * - 3 (the design)
      - 0
      - 20.4 dB
-     - 30,954
-     - 31,007
    * - 4
      - 0
      - 23.0 dB
-     - 32,763
-     - 32,816
-   * - 5
-     - 0
-     - 25.4 dB
-     - 34,572
-     - 34,625
-   * - 6
-     - 0
-     - 26.6 dB
-     - 36,381
-     - 36,434
 
-Three steps are the fewest that decide the slot without error. The convergence test does not stop this slot early, so
-each step after the second adds a ``chol`` and a ``solve`` with the downdate segment, 1,103 and 706 cycles in the
-model at four lanes. The factor is computed once per slot and serves all 44 data blocks, so a step costs 1,809 cycles
-a slot, or about 41 cycles a data block. In the RTL the same two operations take 1,165 and 745 cycles (``jd_lane_array``
-unit test, case ``full``), 1,910 cycles a step. With three steps the model's estimate is 31,007 cycles, 1,007 over the
-30,000-cycle goal, and the workload figure of run F4 (29,734 cycles) would grow to about 31,640. A third step
-therefore needs about 1,000 cycles saved elsewhere at four lanes before the two-path slot can be decided within the
-budget.
+.. list-table:: Schur steps that each case's slots take at ``STEP_CAP`` 3 (model)
+   :header-rows: 1
+
+   * - Case
+     - Slots (code mask)
+     - Steps, with ``solve`` of the last step run or skipped
+   * - ``workload``
+     - 0 to 2 (0xFFFF)
+     - 3, run (every step)
+   * - ``twopath``
+     - 0 and 1 (0x0001), 2 (0xFFFF)
+     - 3, run (every step)
+   * - ``midamble``
+     - 1 (0xFFFF)
+     - 3, run (every step)
+   * - ``pivots``
+     - 0 and 1 (0xFFFF), 2 (0xFFFF)
+     - 3, run. Slot 2: 3, skipped
+   * - ``light``
+     - 0 (0x0001), 1 (0x00FF), 2 (0x5555)
+     - 2, skipped. 3, run. 3, skipped
+   * - ``setups``
+     - 0 and 1 (0x0F0F), 2 (0xF0F0)
+     - 3, skipped
+   * - ``sparse``
+     - 0 to 2 (0x0101)
+     - 2, skipped
+   * - ``clamp``
+     - 0 (0xFFFF)
+     - 3, skipped
+
+A slot that stops after ``chol1`` takes 27,031 program cycles in the model and one that stops after ``chol2`` 28,638,
+against 29,279 for a slot that runs every step. The workload's slots run every step, so ``bench_slot_cycles`` comes
+from full-load slots that run every step.
+
+A third step adds ``chol2`` and ``solve2``, 1,165 and 745 cycles in the engine of release 1.2 (``jd_lane_array`` unit
+test, case ``full``). Since the factor is computed once a slot and serves all 44 data blocks, the step costs about 43
+cycles a data block. Release 1.2's workload slot took 29,734 cycles in the testbench (run R5's commit), of which
+29,618 were the job program, so at three steps it would take about 31,640. The program's issue cycles (one per term,
+``mem`` start and copy read) are fixed by the matrices at four lanes, and the rest are waits. Release 1.3 removes the
+waits and the operations listed below.
+
+* The response builder writes the pair-layout copy ``a`` into ``gen0`` and ``gen1`` while it builds the responses,
+  each value into its half word, so ``copy_a`` leaves the program. The build runs before the slot's last input is
+  taken, or at the latest within the same 128 cycles that the builder already needs after it.
+* The builder also forms the squared norm of every code's response from the same values and gives ``NSH`` with the
+  slot, so ``norm`` leaves the program.
+* ``output1`` reads ``HT`` from the inverse's own pair output ``ht_temp`` in ``fb1`` and ``fb2``, which holds the same
+  values as ``ht_x`` and ``ht_y``. Its writes of ``v`` to the response bank then meet no read there. The feedback
+  unit starts a slot only after ``output1``, so the lane array holds the feedback banks from ``corr0`` up to
+  ``output1``. ``output2`` keeps reading ``ht_x`` and ``ht_y``, since the feedback unit reads the feedback banks then.
+* The lanes hold a pivot group's rounded first pass while the next groups and rows issue, and the scale pass of the
+  pivot group issues once ``INV[r]`` is ready, so a ``pivot`` no longer stops the issue for 12 cycles a row.
+* The last term of a ``drain`` segment waits only for the earlier rows' results of its own group, and in ``chol``
+  also of group ``r/4``, whose row-major output holds its operand ``a``. These are the only words of the operation's
+  own output that the term reads.
+
+.. list-table:: Full-load slot that runs every step, cycles at four lanes
+   :header-rows: 1
+
+   * - Operations
+     - Engine, two steps (release 1.2, testbench run ``workload``)
+     - Model, three steps
+     - Engine, three steps (testbench run ``workload``)
+   * - ``copy_a``, ``norm``
+     - 653, 260
+     - --
+     - --
+   * - ``corr0``, ``corr1``
+     - 2,493, 1,933
+     - 2,492, 1,932
+     - ENG1
+   * - ``chol0``
+     - 629
+     - 444
+     - ENG2
+   * - ``chol1``, ``chol2``
+     - 1,165, --
+     - 966, 966
+     - ENG3
+   * - ``solve0`` to ``solve2``
+     - 745, 745, --
+     - 641 each
+     - ENG4
+   * - ``inverse``, ``copy_h``
+     - 453, 173
+     - 356, 138
+     - ENG5
+   * - ``feedback``, ``taps``, ``whiten``
+     - 557, 2,573, 653
+     - 556, 2,572, 652
+     - ENG6
+   * - ``copy_ht``
+     - 201
+     - 76
+     - ENG7
+   * - ``lead1``, ``filter1``, ``output1``
+     - 142, 7,006, 1,066
+     - 141, 7,005, 893
+     - ENG8
+   * - ``lead2``, ``filter2``, ``output2``
+     - 270, 7,006, 894
+     - 269, 7,005, 893
+     - ENG9
+   * - Program
+     - 29,618
+     - 29,279
+     - ENG10
+   * - ``bench_slot_cycles``
+     - 29,734
+     - 29,332 (estimate)
+     - ENG11
+
+``copy_ht`` becomes a MAC operation whose groups have only a ``mem`` start from ``ht_temp``, one issue cycle a group
+with no bank conflict, in place of the row-order copy from ``ht_row`` in the FFT bank that it also wrote. Its words are
+the same.
+
+The changes add about 1,000 cells to a netlist of about 65,000. The builder gains a 12-bit squarer, a 29-bit
+accumulator and the largest norm, and half-word write masks on ``gen0`` and ``gen1`` (two registers each). The lanes
+gain a 24-bit hold register each, and the sequencer a count of outstanding results per group. The lanes lose the
+largest-norm logic. The memory map gains no region, since the third step computes in place in the regions of step 1,
+and ``a``, ``ht_temp`` and every other region keep their addresses. Only the banks' users change (section Memory
+wrappers). The new conditions on the issue are the validity of ``INV[r]`` and the outstanding results of two groups,
+each a registered flag or count, so the issue path gains a 4:1 selection of registered bits and no arithmetic.
+
+Five lanes would not save issue cycles. The program's matrices have 16 columns, so five lanes would still need four
+groups a row, and the cycle plan holds three steps at four lanes.
 
 Feedback unit
 -------------
@@ -314,7 +433,7 @@ The loop from a decision register to the next decision that depends on it takes 
 
 The feedback unit starts a slot when ``output1`` has ended and holds ``fb0`` to ``fb3``, the response buffer and
 ``gen0`` until it has pushed the slot's trailer. The lane array uses ``fb0`` to ``fb3`` from ``corr0`` up to
-``whiten``, and before the first of these operations it waits until the feedback unit has released them. ``output2``
+``output1``, and before the first of these operations it waits until the feedback unit has released them. ``output2``
 writes its blocks from 21 down to 0 and marks each block with a pulse that leaves together with the write request of
 the block's last word. The feedback unit reads block ``n`` of field 2 only after ``22 - n`` such marks. On the response
 buffer and on ``gen0`` the lane array has priority in every cycle, and the feedback unit requests ``v`` words ahead of
