@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by reviewers who had no part in it. Each
 reviewer worked concrete cases through the plan and reported only faults that a case could show. The table keeps
 each finding with its severity, the fix that the plan took (or the reason for none) and the test or run that covers
-it. Rows R1 to R14 come from the review of the plan, rows C1 to C5 from a second reading of the plan, and rows S1 to
-S13 from the review of the specification. Each row states the design as it now stands, and open rows say so.
+it. Rows R1 to R14 come from the review of the plan, rows C1 to C5 from a second reading of the plan, rows S1 to
+S13 from the review of the specification, and rows V1 to V10 from the review of the release 1.3 plan (specification,
+section Three Schur steps) against the requirements, the specification, the interface document, the RTL of release 1.2
+and the model. Each row states the design as it now stands, and open rows say so.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +23,11 @@ S13 from the review of the specification. Each row states the design as it now s
        (taps 0 and 15 equal), so a noise-free 16QAM +1 next to a -3 is sliced wrong.
      - High
      - Per-block filtering followed by a whitening recursion across the field, outputs stored, decisions in the
-       opposite block order. The review's example (code 0 alone) is decided without error. Open for 16 codes on that
-       channel: two Schur steps leave 37 wrong decision components in the model and the RTL. Three steps would
-       decide the slot without error for 1,809 cycles more a slot (specification, section Step count of the
-       two-path slot), which takes the estimate over 30,000 cycles.
-     - Model and bench case ``twopath`` (noise-free 16QAM, decisions equal to the symbols sent); the model with
-       ``--steps`` 3 to 6.
+       opposite block order, with three Schur steps (specification, section Three Schur steps). The review's example
+       (code 0 alone) and 16 codes on that channel are decided without error. Two steps left 37 wrong decision
+       components in the 16-code slot.
+     - Model and bench case ``twopath`` (noise-free 16QAM), whose run judges every decision against the symbols sent,
+       on the RTL and on both netlists. The model with ``--steps`` 2 to 6.
    * - R2
      - The midamble reaches block 21 of field 1 and block 0 of field 2 through the channel, up to 0.44 of a symbol,
        and the error propagates through the feedback.
@@ -227,3 +228,97 @@ S13 from the review of the specification. Each row states the design as it now s
      - The Detection section states the margin measured by the model, 1,495 of 2,047 (2.7 dB) over 90 random
        full-load slots, with no clip. A clip near a diagonal of 2^14 is possible by reasoning and has no directed case.
      - Model run over 90 random full-load slots.
+   * - V1
+     - The plan held each lane's rounded first pass of a pivot group. The scale pass needs
+       ``w = sat12(round(acc >> (e + 4)))`` with ``e`` from this very pivot's ``INV[r]``, unknown when the lanes must
+       free their accumulators. A value rounded before ``e`` is known and again after differs from the model: a 12-bit
+       hold changes 686 of the 704 soft words of ``workload`` slot 0 in the model.
+     - High
+     - Each lane holds the pivot group's accumulator, bits 3 and up saturated to 20 bits per component, and the scale
+       pass rounds the held value. Dropping bits 2 to 0 changes no rounding for ``e`` of 0 to 7, and a value that the
+       hold clips still saturates the 12-bit result.
+     - ``jd_lane`` unit test with held groups and scale passes in the middle of later groups, which fails when the
+       held bit range or the clip moves. ``jd_lane_array`` unit test, cases ``full``, ``light`` and ``pivots``. Bench
+       runs ``workload``, ``pivots`` and ``twopath``.
+   * - V2
+     - Every group of a ``chol`` row scales by ``INV[r]``, not only the pivot group. In ``chol0`` the later groups of
+       rows 0 to 11 end 1 to 12 cycles after the pivot group, before ``INV[r]`` is back, and would scale by the
+       previous slot's ``INV`` or, after a core reset, by unknown values. A later pivot could reach the reciprocal
+       square root unit while it is busy.
+     - High
+     - The last term of every other group of a ``scale`` operation issues only once ``INV`` of its row is valid, and
+       the valid flags are cleared when a ``pivot`` operation opens. A pivot group's last term waits while the pivot
+       before it has not issued its scale pass, so the unit takes one pivot at a time.
+     - ``jd_lane_array`` unit test, case ``full`` (every ``G`` word of ``chol0`` to ``chol2``). Bench run ``workload``,
+       whose first slot is the first after a core reset.
+   * - V3
+     - A masked code's 32 zero values of ``a`` go to 32 half words of one generator bank, one request a cycle, but the
+       builder gave a masked code 16 cycles. Half of them would keep the previous slot's data and couple the masked
+       codes into the active ones (``light`` slot 2, ``setups``, ``sparse``, ``twopath`` slots 0 and 1).
+     - Medium
+     - A masked code takes 32 cycles in the builder, and the interface document says so.
+     - ``jd_response_builder`` unit test, which checks after every build that each half word of ``a`` was written
+       exactly once with the response value, with masks 0x5555, 0x8001, 0x0001, 0xF00F, 0x00FF and 0x1234. It fails
+       with 16 cycles. Bench runs ``light``, ``setups`` and ``twopath``.
+   * - V4
+     - One count of outstanding results per group would make the later groups of a ``chol`` row wait for the row's own
+       held pivot group, about 55 cycles a ``chol``.
+     - Medium
+     - Each group counts the results of earlier rows apart from those of the current row, and a drain waits only for
+       the earlier rows.
+     - ``jd_lane_array`` unit test, case ``full``, with the waits of each operation printed. Section Three Schur
+       steps gives them.
+   * - V5
+     - The plan's margin of about 140 cycles rested on the model, which undercounted the engine of release 1.2 by 473
+       cycles.
+     - Medium
+     - The cycle table gives the engine's own figures from the testbench, and ``copy_ht`` became a MAC operation with
+       only a ``mem`` start, which saves 124 cycles in the engine. Further leads that are not taken are the wait for the
+       writes of the operation before where the next one does not read them (about 100 cycles) and the fifth token of
+       a column-order copy (32).
+     - Bench run ``workload`` (``FIGURE slot_cycles`` against 30,000, from slots that run every step).
+   * - V6
+     - Sections of the specification other than the plan still described release 1.2: operations (``pivot``,
+       ``drain``, ``norm``), word formats (``A_BM`` tied high), the bank table, the memory map, the job program, the
+       cycle budget, ``STEP_CAP`` and the feedback unit's use of the feedback banks.
+     - Medium
+     - Each of these sections, the interface document (a masked code's 32 cycles) and rows R1 and S4 were updated with
+       the change.
+     - ``jd_lane_array`` unit test of the bank table, ``make cases`` and ``make rebuilt``.
+   * - V7
+     - The builder's new write bus to ``gen0`` and ``gen1`` leaves W2 and enters W3 through the centre band, and the
+       builder grows by about 1,300 cells in W2, which overflowed into W1 before (trial G13).
+     - Low
+     - The builder drives one registered 32-bit value with a registered half mask, copied onto both halves at the
+       wrapper, and only the two generator wrappers register the mask. The placement and global route of the new
+       netlist judge the channels.
+     - Global route of the release 1.3 netlist with overflow at the W2 and W3 mouths, and placed timing at slow of
+       the builder's paths.
+   * - V8
+     - The new waits of the issue (``INV`` of the candidate's row, the outstanding results of two groups) add selection
+       logic in front of ``issue``, which drives the token select and every bank request.
+     - Low
+     - Each wait is a flip-flop loaded with the candidate, or an AND of four registered busy flags with four registered
+       group flags, so ``issue`` sees no arithmetic and no wide selection.
+     - Placed and routed timing of the ``issue`` path at slow on both Liberty revisions.
+   * - V9
+     - The builder now writes ``gen0`` and ``gen1``, which the lane array and the feedback unit (``v`` of field 2) also
+       use. Back-to-back slots, a slot dropped during or after its build, a core reset during the build or the third
+       step, and a set-up change between slots were worked through the scheduler.
+     - None
+     - The scheduler holds one slot from its accepted header to its trailer, accepts a header only after the feedback
+       unit has released its banks, and starts the lane array only after the build, so the builder's requests never
+       meet the others. The builder's input of ``gen0`` and ``gen1`` is selected with the same owner signal as
+       ``u_rsp``.
+     - Simulation assertions in ``suleja_jd``: no lane array or feedback unit request of ``gen0`` or ``gen1`` while
+       the builder owns them, and no builder write outside that ownership. Bench runs ``backpressure``, ``drops``,
+       ``resets`` and ``set_resets``.
+   * - V10
+     - ``NSH`` from the builder, and slots whose pivots repeat at step 1 or 2.
+     - None
+     - A code's sum of squares is at most 520,093,696, within 29 bits, and an all-zero slot gives ``NSH`` 1. The squares
+       are taken from the saturated stored values (``pivots`` slot 2). At a cap of 3 the model stops ``light`` slot 0
+       after step 1 and ``light`` slot 2, ``pivots`` slot 2, ``setups`` and ``clamp`` after step 2, so both skips run in
+       existing cases.
+     - ``jd_response_builder`` unit test of ``NSH`` against the model. Bench runs ``light``, ``pivots`` and
+       ``setups``.

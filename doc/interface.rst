@@ -202,9 +202,9 @@ it waits in the input register with ``est_ready`` low until that set is done.
 
 ``est_ready`` falls for at least one cycle after every word taken, so the port takes at most one word every two
 cycles. After the eighth word of each code and antenna, the builder takes one more word and then holds ``est_ready``
-low while it computes that code's responses for the antenna: 128 cycles for an active code and 16 for a masked one. The
+low while it computes that code's responses for the antenna: 128 cycles for an active code and 32 for a masked one. The
 midamble words go to the sample buffer at up to one word every two cycles, each waiting for a cycle in which the sample
-writer does not write a sample word. A full-load set takes about 4,620 cycles from its header to the end of the build.
+writer does not write a sample word. A full-load set takes about 4,630 cycles from its header to the end of the build.
 Words that the builder discards are taken at one word every two cycles.
 
 After a core reset, with edges numbered as for the sample stream, ``est_ready`` is low up to edge 3 and the first word
