@@ -8,6 +8,7 @@ module jd_sram_256x64 (
   input  logic        req_we,
   input  logic [8:0]  req_addr,
   input  logic [63:0] req_wdata,
+  input  logic [1:0]  req_mask = 2'b11,
   output logic [63:0] rd_data
 );
 
@@ -19,6 +20,7 @@ module jd_sram_256x64 (
   logic        read_capture;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic [1:0]  macro_mask;
   logic [63:0] macro_rdata;
 
   // Gate the register bank
@@ -48,6 +50,7 @@ module jd_sram_256x64 (
     macro_read <= req_en & ~req_we;
     macro_addr <= req_addr[7:0];
     macro_wdata <= req_wdata;
+    macro_mask <= req_mask;
   end
 
   // Capture the read word
@@ -57,7 +60,9 @@ module jd_sram_256x64 (
     rd_data <= macro_rdata;
   end
 
-  // Tie the mask and delay high and the BIST port off
+  // Spread the half masks, tie the delay high and the BIST port off
+  // Bit 0 of the mask enables bits 31:0 and bit 1 bits 63:32. A user that leaves the mask open writes
+  // whole words, and the macro ignores the mask on reads.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_enable),
@@ -67,7 +72,7 @@ module jd_sram_256x64 (
     .A_DIN       (macro_wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_rdata),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        ({{32{macro_mask[1]}}, {32{macro_mask[0]}}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
