@@ -15,6 +15,12 @@ module jd_response_builder (
   output logic [8:0]  rsp_addr,
   output logic [63:0] rsp_wdata,
 
+  output logic [1:0]  gen_en,
+  output logic [7:0]  gen_addr,
+  output logic [1:0]  gen_mask,
+  output logic [63:0] gen_wdata,
+  output logic [4:0]  nsh,
+
   output logic        mid_valid,
   input  logic        mid_ready,
   output logic        mid_buf,
@@ -41,6 +47,8 @@ module jd_response_builder (
   localparam logic [8:0] SET_WORDS = 9'd288;
   localparam logic signed [WIDTH-1:0] MAX_VALUE = 2047;
   localparam logic signed [WIDTH-1:0] MIN_VALUE = -2048;
+  localparam int ENERGY = 29;
+  localparam int SQUARE = 23;
 
   typedef enum logic [1:0] {
     SEEK,
@@ -96,11 +104,33 @@ module jd_response_builder (
   logic signed [WIDTH-1:0] sum_im [COLUMNS];
   logic            set_word;
   logic            block_done;
-  logic            second_word;
   logic [8:0]      block_addr;
-  logic [3:0][11:0] out_value;
-  logic [3:0][11:0] hold_value;
   logic            zero_now;
+  logic [11:0]     value_re [COLUMNS];
+  logic [11:0]     value_im [COLUMNS];
+  logic            value_busy;
+  logic [2:0]      value_step;
+  logic            value_shift;
+  logic            gen_bank;
+  logic            code_first;
+  logic            code_last;
+  logic [11:0]     square_operand;
+  logic [SQUARE-1:0] square_sum_next;
+  logic [SQUARE-1:0] square_carry_next;
+  logic            square_valid;
+  logic            square_first;
+  logic            square_last;
+  logic [SQUARE-1:0] square_sum;
+  logic [SQUARE-1:0] square_carry;
+  logic [ENERGY-1:0] energy_start;
+  logic [ENERGY-1:0] energy_add_x;
+  logic [ENERGY-1:0] energy_add_y;
+  logic [ENERGY-1:0] energy_next;
+  logic            energy_done;
+  logic [ENERGY-1:0] energy;
+  logic [ENERGY-1:0] energy_max;
+  logic            max_done;
+  logic            draining;
 
   // Round to 12 significant bits
   function automatic logic [11:0] scale(input logic signed [WIDTH-1:0] value);
@@ -113,6 +143,53 @@ module jd_response_builder (
     end else begin
       scale = shifted[11:0];
     end
+  endfunction
+
+  // Add three rows in carry-save form
+  function automatic logic [1:0][SQUARE-1:0] csa(
+    input logic [SQUARE-1:0] x,
+    input logic [SQUARE-1:0] y,
+    input logic [SQUARE-1:0] z
+  );
+    logic [SQUARE-1:0] half;
+    half = x ^ y;
+    return {((x & y) | (z & half)) << 1, half ^ z};
+  endfunction
+
+  // Square a 12-bit value in carry-save form
+  // A negative x gives u = ~x = |x| - 1, so x^2 = u^2 + 2u + 1. The square u^2 is the sum of u_i at
+  // weight 2i and of u_i u_j at weight i + j + 1 for i < j. Every row is positive and x^2 is at most 2^22,
+  // so no carry leaves the top column.
+  function automatic logic [1:0][SQUARE-1:0] square_rows(input logic [11:0] x);
+    logic [10:0]              u;
+    logic [SQUARE-1:0]        row;
+    logic [SQUARE-1:0]        rows [12];
+    logic [7:0][SQUARE-1:0]   l1;
+    logic [5:0][SQUARE-1:0]   l2;
+    logic [3:0][SQUARE-1:0]   l3;
+    logic [2:0][SQUARE-1:0]   l4;
+    u = x[10:0] ^ {11{x[11]}};
+    for (int i = 0; i < 11; i++) begin
+      row = '0;
+      row[2*i] = u[i];
+      for (int j = i + 1; j < 11; j++) begin
+        row[i+j+1] = u[i] & u[j];
+      end
+      rows[i] = row;
+    end
+    rows[11] = SQUARE'({u & {11{x[11]}}, x[11]});
+    l1[1:0] = csa(rows[0], rows[1], rows[2]);
+    l1[3:2] = csa(rows[3], rows[4], rows[5]);
+    l1[5:4] = csa(rows[6], rows[7], rows[8]);
+    l1[7:6] = csa(rows[9], rows[10], rows[11]);
+    l2[1:0] = csa(l1[0], l1[1], l1[2]);
+    l2[3:2] = csa(l1[3], l1[4], l1[5]);
+    l2[5:4] = l1[7:6];
+    l3[1:0] = csa(l2[0], l2[1], l2[2]);
+    l3[3:2] = csa(l2[3], l2[4], l2[5]);
+    l4[1:0] = csa(l3[0], l3[1], l3[2]);
+    l4[2] = l3[3];
+    return csa(l4[0], l4[1], l4[2]);
   endfunction
 
   // Add a tap turned by a code chip
@@ -192,7 +269,7 @@ module jd_response_builder (
   assign hdr_valid = state == HEADER;
   assign hdr_slot = in_data[7:0];
 
-  assign set_done = all_words & (engine == E_IDLE) & ~block_done & ~second_word;
+  assign set_done = all_words & (engine == E_IDLE) & ~draining;
 
   assign build_end = state == CLOSE;
 
@@ -283,7 +360,7 @@ module jd_response_builder (
         end
         E_RUN, E_ZERO: begin
           step <= step + 7'd1;
-          if ((engine == E_RUN) ? (step == 7'd127) : (step[3:0] == 4'd15)) begin
+          if ((engine == E_RUN) ? (step == 7'd127) : (step[4:0] == 5'd31)) begin
             group <= group + 5'd1;
             if (group == 5'd31) begin
               engine <= E_IDLE;
@@ -359,10 +436,8 @@ module jd_response_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_done <= 1'b0;
-      second_word <= 1'b0;
     end else begin
       block_done <= (engine == E_RUN) & (step[3:0] == 4'd15) & ~bad_word;
-      second_word <= block_done;
     end
   end
 
@@ -372,38 +447,175 @@ module jd_response_builder (
     end
   end
 
-  // Write responses and zero words
-  // A block gives two words, so the second pair of outputs waits one cycle in the hold registers.
+  // Pace the block's four values
+  // Each value stays at the head for two cycles, one for each square. The pair-layout copy takes it in the
+  // first cycle, and the response words take the first and third values. A bad word stops the pacing, so
+  // that no square of a cut set reaches the largest energy once the next header is accepted.
   assign zero_now = (engine == E_ZERO) & ~bad_word;
+  assign value_shift = value_busy & value_step[0];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_busy <= 1'b0;
+      value_step <= '0;
+    end else if (bad_word) begin
+      value_busy <= 1'b0;
+    end else if (block_done) begin
+      value_busy <= 1'b1;
+      value_step <= '0;
+    end else if (value_busy) begin
+      value_busy <= value_step != 3'd7;
+      value_step <= value_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COLUMNS; i++) begin
+      if (block_done) begin
+        value_re[i] <= scale(sum_re[i]);
+        value_im[i] <= scale(sum_im[i]);
+      end else if (zero_now) begin
+        value_re[i] <= '0;
+        value_im[i] <= '0;
+      end else if (value_shift) begin
+        value_re[i] <= value_re[(i + 1) % COLUMNS];
+        value_im[i] <= value_im[(i + 1) % COLUMNS];
+      end
+    end
+  end
+
+  // Write responses and zero words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_en <= 1'b0;
     end else begin
-      rsp_en <= block_done | second_word | zero_now;
+      rsp_en <= block_done | (value_shift & (value_step == 3'd3)) | (zero_now & ~step[4]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (block_done) begin
       rsp_addr <= block_addr;
-      out_value[0] <= scale(sum_re[0]);
-      out_value[1] <= scale(sum_im[0]);
-      out_value[2] <= scale(sum_re[1]);
-      out_value[3] <= scale(sum_im[1]);
-      hold_value[0] <= scale(sum_re[2]);
-      hold_value[1] <= scale(sum_im[2]);
-      hold_value[2] <= scale(sum_re[3]);
-      hold_value[3] <= scale(sum_im[3]);
-    end else if (second_word) begin
+    end else if (value_shift & (value_step == 3'd3)) begin
       rsp_addr <= rsp_addr + 9'd1;
-      out_value <= hold_value;
     end else if (zero_now) begin
       rsp_addr <= {group, ~step[3:0]};
-      out_value <= '0;
     end
   end
 
-  assign rsp_wdata = {out_value[3], 4'h0, out_value[2], 4'h0, out_value[1], 4'h0, out_value[0], 4'h0};
+  assign rsp_wdata = {value_im[1], 4'h0, value_re[1], 4'h0, value_im[0], 4'h0, value_re[0], 4'h0};
+
+  // Write the pair-layout copy of the responses
+  // Value r = 32a + chip of code c goes to half c[0] of word 4r + c[3:2] in gen0 for c[1] = 0 and in gen1
+  // otherwise. A masked group writes its 32 zero values one per cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_en <= '0;
+    end else if (block_done) begin
+      gen_en <= {block_addr[6], ~block_addr[6]};
+    end else if (zero_now) begin
+      gen_en <= {group[2], ~group[2]};
+    end else if (value_shift & (value_step != 3'd7)) begin
+      gen_en <= {gen_bank, ~gen_bank};
+    end else begin
+      gen_en <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      gen_bank <= block_addr[6];
+      gen_addr <= {block_addr[4], block_addr[3:1], 2'b00, block_addr[8:7]};
+      gen_mask <= {block_addr[5], ~block_addr[5]};
+    end else if (zero_now) begin
+      gen_bank <= group[2];
+      gen_addr <= {group[0], step[4:0], group[4:3]};
+      gen_mask <= {group[1], ~group[1]};
+    end else if (value_shift) begin
+      gen_addr[3:2] <= gen_addr[3:2] + 2'd1;
+    end
+  end
+
+  assign gen_wdata = {2{value_im[0], 4'h0, value_re[0], 4'h0}};
+
+  // Square the values
+  // Chip 31 of every group is zero, since no tap reaches it, so adding its square leaves each sum exact.
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      code_first <= (block_addr[4] == 1'b0) & (block_addr[3:1] == 3'd7);
+      code_last <= (block_addr[4] == 1'b1) & (block_addr[3:1] == 3'd0);
+    end
+  end
+
+  assign square_operand = value_step[0] ? value_im[0] : value_re[0];
+  assign {square_carry_next, square_sum_next} = square_rows(square_operand);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= value_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (value_busy) begin
+      square_sum <= square_sum_next;
+      square_carry <= square_carry_next;
+      square_first <= code_first & (value_step == 3'd0);
+      square_last <= code_last & (value_step == 3'd7);
+    end
+  end
+
+  // Sum each code's energy and keep the largest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_done <= 1'b0;
+      max_done <= 1'b0;
+    end else begin
+      energy_done <= square_valid & square_last;
+      max_done <= energy_done;
+    end
+  end
+
+  // Add the square's two rows to the running sum
+  // The adder is a module of its own, so that synthesis keeps its prefix carry network.
+  assign energy_start = square_first ? '0 : energy;
+  assign energy_add_x = energy_start ^ ENERGY'(square_sum) ^ ENERGY'(square_carry);
+  assign energy_add_y = ((energy_start & ENERGY'(square_sum)) |
+                         (ENERGY'(square_carry) & (energy_start ^ ENERGY'(square_sum)))) << 1;
+
+  jd_feedback_adder #(
+    .WIDTH (ENERGY)
+  ) u_energy_adder (
+    .a        (energy_add_x),
+    .b        (energy_add_y),
+    .carry_in (1'b0),
+    .sum      (energy_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (square_valid) begin
+      energy <= energy_next;
+    end
+    if (hdr_accept) begin
+      energy_max <= '0;
+    end else if (energy_done & (state == LOAD) & (energy > energy_max)) begin
+      energy_max <= energy;
+    end
+  end
+
+  // Derive the correlation shift
+  // NSH = max(1, bitlength(largest energy) - 14), and a set with every code masked gives 1.
+  always_ff @(posedge clk) begin
+    nsh <= 5'd1;
+    for (int bit_index = 15; bit_index < ENERGY; bit_index++) begin
+      if (energy_max[bit_index]) begin
+        nsh <= 5'(bit_index - 13);
+      end
+    end
+  end
+
+  assign draining = block_done | value_busy | square_valid | energy_done | max_done;
 
 endmodule

@@ -168,6 +168,11 @@ module suleja_jd #(
   logic        builder_en;
   logic [8:0]  builder_addr;
   logic [63:0] builder_wdata;
+  logic [1:0]  builder_gen_en;
+  logic [7:0]  builder_gen_addr;
+  logic [1:0]  builder_gen_mask;
+  logic [63:0] builder_gen_wdata;
+  logic [4:0]  build_nsh;
   logic        hdr_valid;
   logic [7:0]  hdr_slot;
   logic        hdr_accept;
@@ -191,6 +196,11 @@ module suleja_jd #(
     .rsp_en        (builder_en),
     .rsp_addr      (builder_addr),
     .rsp_wdata     (builder_wdata),
+    .gen_en        (builder_gen_en),
+    .gen_addr      (builder_gen_addr),
+    .gen_mask      (builder_gen_mask),
+    .gen_wdata     (builder_gen_wdata),
+    .nsh           (build_nsh),
     .mid_valid     (mid_valid),
     .mid_ready     (mid_ready),
     .mid_buf       (mid_buf),
@@ -389,12 +399,16 @@ module suleja_jd #(
   logic [9:0]       bank_we;
   logic [9:0][8:0]  bank_addr;
   logic [9:0][63:0] bank_wdata;
+  logic [1:0][1:0]  gen_mask;
 
   // Route every bank's requests
   // The lane array's requests take priority over the feedback unit's reads of v in the response bank and in
   // gen0, and the lane array touches the feedback banks only while the feedback unit has released them.
+  // The builder writes gen0 and gen1 while it owns the response buffer. It takes a set only once the slot
+  // before has left the feedback unit, and the lane array starts the set's slot only after the build, so
+  // neither of them uses these banks then.
   assign feedback_rsp_gnt = !own_rsp_builder && !lane_en[BANK_RSP];
-  assign feedback_gen_gnt = !lane_en[BANK_GEN0];
+  assign feedback_gen_gnt = !own_rsp_builder && !lane_en[BANK_GEN0];
 
   always_comb begin
     bank_en = lane_en;
@@ -429,6 +443,18 @@ module suleja_jd #(
       bank_en[BANK_GEN0] = feedback_gen_en;
       bank_we[BANK_GEN0] = 1'b0;
       bank_addr[BANK_GEN0] = feedback_v_addr;
+    end
+
+    // Give the generator banks to the builder
+    gen_mask = {2'b11, 2'b11};
+    if (own_rsp_builder) begin
+      for (int index = 0; index < 2; index++) begin
+        bank_en[BANK_GEN0 + index] = builder_gen_en[index];
+        bank_we[BANK_GEN0 + index] = builder_gen_en[index];
+        bank_addr[BANK_GEN0 + index] = {1'b0, builder_gen_addr};
+        bank_wdata[BANK_GEN0 + index] = builder_gen_wdata;
+        gen_mask[index] = builder_gen_mask;
+      end
     end
 
     // Share the feedback banks
@@ -490,6 +516,7 @@ module suleja_jd #(
     .req_we    (bank_we[3]),
     .req_addr  (bank_addr[3]),
     .req_wdata (bank_wdata[3]),
+    .req_mask  (gen_mask[0]),
     .rd_data   (bank_rdata[3])
   );
 
@@ -501,6 +528,7 @@ module suleja_jd #(
     .req_we    (bank_we[4]),
     .req_addr  (bank_addr[4]),
     .req_wdata (bank_wdata[4]),
+    .req_mask  (gen_mask[1]),
     .rd_data   (bank_rdata[4])
   );
 

@@ -14,6 +14,11 @@ module tb_jd_response_builder;
   logic        rsp_en;
   logic [8:0]  rsp_addr;
   logic [63:0] rsp_wdata;
+  logic [1:0]  gen_en;
+  logic [7:0]  gen_addr;
+  logic [1:0]  gen_mask;
+  logic [63:0] gen_wdata;
+  logic [4:0]  nsh;
   logic        mid_valid;
   logic        mid_ready;
   logic        mid_buf;
@@ -42,6 +47,11 @@ module tb_jd_response_builder;
     .rsp_en        (rsp_en),
     .rsp_addr      (rsp_addr),
     .rsp_wdata     (rsp_wdata),
+    .gen_en        (gen_en),
+    .gen_addr      (gen_addr),
+    .gen_mask      (gen_mask),
+    .gen_wdata     (gen_wdata),
+    .nsh           (nsh),
     .mid_valid     (mid_valid),
     .mid_ready     (mid_ready),
     .mid_buf       (mid_buf),
@@ -68,6 +78,17 @@ module tb_jd_response_builder;
   logic [63:0] expect_rsp [512];
   logic [63:0] set_words [SET_WORDS];
   int          rsp_writes;
+  logic [63:0] gen_mem [2][256];
+  int          gen_count [2][256][2];
+  int          gen_writes;
+  int          gen_stray;
+  int          gen_bad_request;
+  logic        in_build;
+  logic [4:0]  end_nsh;
+  int          expect_nsh;
+  int          nsh_checks;
+  int          good_builds;
+  string       set_name;
   int          mid_writes;
   int          accepted_words;
   int          gap_percent;
@@ -109,6 +130,28 @@ module tb_jd_response_builder;
       rsp_mem[rsp_addr] <= rsp_wdata;
       rsp_writes <= rsp_writes + 1;
     end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (rst_n && gen_en[bank]) begin
+        for (int half = 0; half < 2; half++) begin
+          if (gen_mask[half]) begin
+            gen_mem[bank][gen_addr][32*half +: 32] <= gen_wdata[32*half +: 32];
+            gen_count[bank][gen_addr][half] <= gen_count[bank][gen_addr][half] + 1;
+          end
+        end
+        gen_writes <= gen_writes + 1;
+      end
+    end
+    if (rst_n && gen_en != 2'b00 && !in_build) begin
+      gen_stray <= gen_stray + 1;
+    end
+    if (rst_n && gen_en != 2'b00 && (gen_en == 2'b11 || (gen_mask != 2'b01 && gen_mask != 2'b10))) begin
+      gen_bad_request <= gen_bad_request + 1;
+    end
+    if (!rst_n || build_ack) begin
+      in_build <= 1'b0;
+    end else if (hdr_accept) begin
+      in_build <= 1'b1;
+    end
     if (mid_valid & mid_ready) begin
       mid_mem[mid_buf][mid_addr] <= mid_data;
       mid_writes <= mid_writes + 1;
@@ -119,6 +162,7 @@ module tb_jd_response_builder;
     end
     if (build_end && !end_seen) begin
       end_cycle <= cycle;
+      end_nsh <= nsh;
     end
     end_seen <= build_end;
   end
@@ -265,6 +309,103 @@ module tb_jd_response_builder;
     @(negedge clk);
   endtask
 
+  // Clear the records of the generator banks before a set
+  task automatic clear_pairs();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int word = 0; word < 256; word++) begin
+        gen_mem[bank][word] = 64'hdead_beef_dead_beef;
+        gen_count[bank][word] = '{0, 0};
+      end
+    end
+    gen_writes = 0;
+  endtask
+
+  // Compute NSH from the expected responses
+  // The energy of a code sums I^2 + Q^2 of its 12-bit values over both antennas and chips 0 to 30.
+  function automatic int reference_nsh();
+    longint energy;
+    longint largest;
+    int     length;
+    logic [31:0] value;
+    longint re;
+    longint im;
+    largest = 0;
+    for (int code = 0; code < 16; code++) begin
+      energy = 0;
+      for (int row = 0; row < 64; row++) begin
+        if (row % 32 != 31) begin
+          value = expect_rsp[(64 * code + row) / 2][32 * (row % 2) +: 32];
+          re = longint'($signed(value[15:4]));
+          im = longint'($signed(value[31:20]));
+          energy += re * re + im * im;
+        end
+      end
+      if (energy > largest) begin
+        largest = energy;
+      end
+    end
+    length = 0;
+    while ((largest >> length) != 0) begin
+      length++;
+    end
+    return (length - 14 > 1) ? length - 14 : 1;
+  endfunction
+
+  // Compare the pair-layout copy and NSH with the expected responses
+  // Value r of code c (response value 64c + r) lies in half c[0] of word 4r + c[3:2], in gen0 for c[1] = 0.
+  task automatic compare_pairs();
+    int wrong;
+    int twice;
+    logic [31:0] value;
+    int bank;
+    int word;
+    int half;
+    wrong = 0;
+    twice = 0;
+    for (int code = 0; code < 16; code++) begin
+      for (int row = 0; row < 64; row++) begin
+        value = expect_rsp[(64 * code + row) / 2][32 * (row % 2) +: 32];
+        bank = (code / 2) % 2;
+        word = 4 * row + code / 4;
+        half = code % 2;
+        if (gen_count[bank][word][half] != 1) begin
+          if (twice < 4) begin
+            $display("  code %0d row %0d: gen%0d word %0d half %0d written %0d times", code, row, bank, word, half,
+                     gen_count[bank][word][half]);
+          end
+          twice++;
+        end
+        if (gen_mem[bank][word][32*half +: 32] !== value) begin
+          if (wrong < 4) begin
+            $display("  code %0d row %0d: gen%0d word %0d half %0d got %08h expected %08h", code, row, bank, word,
+                     half, gen_mem[bank][word][32*half +: 32], value);
+          end
+          wrong++;
+        end
+      end
+    end
+    check(twice == 0, $sformatf("%s: %0d pair-layout values not written exactly once", set_name, twice));
+    check(wrong == 0, $sformatf("%s: %0d pair-layout values differ", set_name, wrong));
+    check(gen_writes == 1024, $sformatf("%s: %0d generator bank writes", set_name, gen_writes));
+    expect_nsh = reference_nsh();
+    check(end_nsh == 5'(expect_nsh), $sformatf("%s: NSH %0d at the end of the build, expected %0d", set_name, end_nsh,
+          expect_nsh));
+    check(nsh == 5'(expect_nsh), $sformatf("%s: NSH %0d after the build, expected %0d", set_name, nsh, expect_nsh));
+    nsh_checks++;
+  endtask
+
+  // Check the generator banks two cycles after every good result
+  // The sets are driven from one process, which waits at least four cycles after a result before it clears
+  // the records for the next set.
+  initial begin
+    forever begin
+      @(posedge clk iff (rst_n && build_ack && build_ok));
+      good_builds++;
+      repeat (2) @(posedge clk);
+      compare_pairs();
+    end
+  end
+
   // Compare the buffers after a good set
   task automatic compare(input string name, input logic buffer);
     int wrong;
@@ -285,7 +426,10 @@ module tb_jd_response_builder;
       end
     end
     check(wrong == 0, $sformatf("%s: %0d midamble words differ", name, wrong));
-    $display("%s: %0d response words and %0d midamble words compared", name, 512, 32);
+    check(nsh_checks == good_builds, $sformatf("%s: pair-layout copy checked after %0d of %0d good builds", name,
+          nsh_checks, good_builds));
+    $display("%s: %0d response words, %0d midamble words and 1024 pair-layout values compared, NSH %0d", name, 512,
+             32, end_nsh);
   endtask
 
   // Run one good set from header to result
@@ -296,6 +440,7 @@ module tb_jd_response_builder;
     int start_cycle;
     make_set(slot, style);
     reference(mask, scramble);
+    set_name = name;
     for (int w = 0; w < 512; w++) begin
       rsp_mem[w] = 64'hdead_beef_dead_beef;
     end
@@ -307,6 +452,7 @@ module tb_jd_response_builder;
     headers_before = header_count;
     start_cycle = cycle;
     rsp_writes = 0;
+    clear_pairs();
     send_set(SET_WORDS, SET_WORDS - 1, -1);
     wait_result(ends_before, 20000, 1'b1);
     check(header_count == headers_before + 1, $sformatf("%s: header seen once (%0d)", name, header_count - headers_before));
@@ -378,6 +524,7 @@ module tb_jd_response_builder;
         break;
       end
       sets++;
+      set_name = $sformatf("model set %0d, mask %04h", sets, mask);
       plan_accept = 1'b1;
       plan_buf = 1'(sets);
       plan_mask = mask;
@@ -386,6 +533,7 @@ module tb_jd_response_builder;
         int ends_before;
         ends_before = build_ends;
         rsp_writes = 0;
+        clear_pairs();
         for (int w = 0; w < SET_WORDS; w++) begin
           send_word(firsts[w], lasts[w], set_words[w]);
         end
@@ -420,6 +568,11 @@ module tb_jd_response_builder;
     rsp_writes = 0;
     mid_writes = 0;
     accepted_words = 0;
+    gen_writes = 0;
+    gen_stray = 0;
+    gen_bad_request = 0;
+    nsh_checks = 0;
+    good_builds = 0;
     repeat (5) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -455,11 +608,12 @@ module tb_jd_response_builder;
       ends_before = build_ends;
       rsp_writes = 0;
       mid_writes = 0;
+      gen_writes = 0;
       send_set(SET_WORDS, SET_WORDS - 1, -1);
       repeat (20) @(posedge clk);
       @(negedge clk);
       check(header_count == headers_before + 1, "discarded header seen");
-      check(rsp_writes == 0 && mid_writes == 0, "discarded set writes nothing");
+      check(rsp_writes == 0 && mid_writes == 0 && gen_writes == 0, "discarded set writes nothing");
       check(build_ends == ends_before, "discarded set gives no result");
     end
     good_set("after discard", 8'd10, 0, 1'b1, 16'hf00f, $urandom);
@@ -508,6 +662,9 @@ module tb_jd_response_builder;
     model_sets();
 
     repeat (10) @(posedge clk);
+    check(gen_stray == 0, $sformatf("%0d generator bank writes outside a build", gen_stray));
+    check(gen_bad_request == 0, $sformatf("%0d generator bank writes to both banks or not to one half", gen_bad_request));
+    $display("pair-layout copy and NSH checked after %0d builds", nsh_checks);
     if (failed == 0) begin
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
