@@ -217,8 +217,8 @@ def case_twopath():
     case.slot(0x81, channel, 0x0001, 0xFFFF, 0.0, scramble=0, label="code 0 alone")
     case.commit(base_setup(0xFFFF, 0xFFFF, 16, 0x82, scramble=0), after=1)
     case.slot(0x82, channel, 0xFFFF, 0xFFFF, 0.0, scramble=0, label="16 codes")
-    case.write(["", "Decisions must equal the symbols sent. Any decision errors listed above are a known miss of the "
-                "two-step Schur recursion, not a reason to change the expected words."])
+    case.write(["", "Decisions must equal the symbols sent. Three Schur steps are the fewest that decide slot 2 "
+                "without error."])
     return case
 
 

@@ -201,7 +201,7 @@ class Engine:
         name = op.name
         segs = []
         for seg in op.segments:
-            a_access = Access(name, "a", seg.a.region) if seg.a.region else None
+            a_access = Access(name, "a", seg.a.region)
             segs.append((seg, a_access, Access(name, "b x", seg.b.x), Access(name, "b y", seg.b.y)))
         if op.init != "zero" and op.init != "ident":
             _, ix, iy, iaff = op.init
@@ -216,7 +216,6 @@ class Engine:
             rd = Access(name, "row dest", op.rowdest.region)
         shift = op.shift + op.nsh * self.nsh
         timing = _Timing(op)
-        norm_max = 0
         for order in range(op.nblk):
             b = op.nblk - 1 - order if op.reverse else order
             for o in range(op.rows):
@@ -241,7 +240,7 @@ class Engine:
                             continue
                         lo = self._bound(seg.lo, r, g)
                         hi = self._bound(seg.hi, r, g)
-                        banks = (a_access.region.bank if a_access else None, bx.region.bank, by.region.bank)
+                        banks = (a_access.region.bank, bx.region.bank, by.region.bank)
                         for t in range(lo, hi):
                             if op.drain and seg.hi == "r" and t == hi - 1:
                                 read_banks.append("drain")
@@ -249,18 +248,13 @@ class Engine:
                             address = seg.b.word.at(b=b, r=r, g=g, t_low=t_low, t_high=t_high)
                             bvals = self._pair(bx, by, address, name)
                             # Truncate to 12 bits first; conjugation negates the truncated part
-                            if seg.a.fmt == "self":
-                                avals = [(v[0] >> 4, -(v[1] >> 4)) for v in bvals]
+                            index = seg.a.index.at(b=b, r=r, g=g, t_low=t_low, t_high=t_high)
+                            if seg.a.fmt == "smp8":
+                                a = self._sample(a_access, index, name)
                             else:
-                                index = seg.a.index.at(b=b, r=r, g=g, t_low=t_low, t_high=t_high)
-                                if seg.a.fmt == "smp8":
-                                    a = self._sample(a_access, index, name)
-                                else:
-                                    a = self._value(a_access, index, name)
-                                a = (a[0] >> 4, -(a[1] >> 4) if seg.a.conj else a[1] >> 4)
-                                avals = [a] * LANES
+                                a = self._value(a_access, index, name)
+                            ar, ai = a[0] >> 4, -(a[1] >> 4) if seg.a.conj else a[1] >> 4
                             for l in range(LANES):
-                                ar, ai = avals[l]
                                 br, bi = bvals[l][0] >> 4, bvals[l][1] >> 4
                                 if seg.b.conj:
                                     bi = -bi
@@ -312,9 +306,6 @@ class Engine:
                         for l, j in enumerate(columns):
                             if j < r:
                                 out[l] = [0, 0]
-                    if "norm" in opts:
-                        for l in range(LANES):
-                            norm_max = max(norm_max, acc[l][0])
                     writes = []
                     if op.pair:
                         address = op.pair.word.at(b=b, r=r, g=g // 2 if op.pair.split else g)
@@ -334,8 +325,6 @@ class Engine:
                     if self.trace is not None:
                         self.trace.append((name, b, r, g, [tuple(v) for v in out]))
                     timing.group(read_banks, writes, pivoted, "scale" in opts, (order, o), b)
-        if "norm" in op.options:
-            self.nsh = max(1, norm_max.bit_length() - prog.NSH_BITS)
         SATURATIONS.pop(name, None)
         self.cycles[name] = timing.finish()
         self.block_ready[name] = dict(timing.block_ready)

@@ -42,6 +42,36 @@ def build_responses(est_words, code_mask, scramble):
     return words
 
 
+def response_value(words, index):
+    """Value index of the response bank: A[t][k] is value 64k + t."""
+    return unpack_word(words[index >> 1])[index & 1]
+
+
+def pair_copy(words):
+    """Words of a_x and a_y: A[t][k] in half k%2 of word 4t + k/4, of a_x for k%4 < 2 and of a_y otherwise."""
+    a_x = [0] * 256
+    a_y = [0] * 256
+    for t in range(64):
+        for g in range(4):
+            values = [response_value(words, t + 64 * (4 * g + l)) for l in range(4)]
+            a_x[4 * t + g] = pack_word(values[0], values[1])
+            a_y[4 * t + g] = pack_word(values[2], values[3])
+    return a_x, a_y
+
+
+def response_nsh(words):
+    """NSH from the largest squared norm of a code's responses, chips 0 to 30 of both antennas at 12 bits."""
+    largest = 0
+    for k in range(16):
+        energy = 0
+        for a in range(2):
+            for c in range(31):
+                re, im = response_value(words, 64 * k + 32 * a + c)
+                energy += (re >> 4) ** 2 + (im >> 4) ** 2
+        largest = max(largest, energy)
+    return max(1, largest.bit_length() - prog.NSH_BITS)
+
+
 def sample_words(chips):
     """Sample bank words 0..431 from 864 chip words (the smp_data format)."""
     return [(chips[2 * m] & 0xFFFFFFFF) | ((chips[2 * m + 1] & 0xFFFFFFFF) << 32) for m in range(432)]
@@ -54,8 +84,16 @@ def load_slot(memory, chips, est_words, code_mask, scramble):
         memory.write(prog.SMP, address, word, "samples")
     for index in range(32):
         memory.write(prog.SMP, prog.MIDAMBLE_WORD + index, est_words[257 + index], "midamble")
-    for address, word in enumerate(build_responses(est_words, code_mask, scramble)):
+    responses = build_responses(est_words, code_mask, scramble)
+    for address, word in enumerate(responses):
         memory.write(prog.RSP, address, word, "resp")
+
+    # Write the pair copy of A, which the builder writes together with the responses
+    a_x, a_y = pair_copy(responses)
+    for address in range(256):
+        memory.write(prog.GEN0, address, a_x[address], "a_x")
+        memory.write(prog.GEN1, address, a_y[address], "a_y")
+    return response_nsh(responses)
 
 
 def converged(previous, current):
@@ -65,9 +103,10 @@ def converged(previous, current):
     return True
 
 
-def run_program(memory, code_mask, noise, step_cap=prog.STEP_CAP, trace=None):
-    """Run the job program for one slot, returning the engine (cycles, NSH, pivots, steps)."""
+def run_program(memory, code_mask, noise, nsh, step_cap=prog.STEP_CAP, trace=None):
+    """Run the job program for one slot with the builder's NSH, returning the engine (cycles, pivots, steps)."""
     engine = Engine(memory, code_mask, noise)
+    engine.nsh = nsh
     engine.trace = trace
     for op in prog.setup_ops():
         engine.run(op)
@@ -161,8 +200,8 @@ STATUS_TAKEN = 1 << 5
 def detect_slot(chips, est_words, setup, step_cap=prog.STEP_CAP):
     """Soft symbol words of one slot (without the trailer), and the engine."""
     memory = Memory()
-    load_slot(memory, chips, est_words, setup["code_mask"], setup["scramble"])
-    engine = run_program(memory, setup["code_mask"], setup["noise"], step_cap)
+    nsh = load_slot(memory, chips, est_words, setup["code_mask"], setup["scramble"])
+    engine = run_program(memory, setup["code_mask"], setup["noise"], nsh, step_cap)
     words = []
     for field in range(2):
         for block, code, soft_re, soft_im in feedback_field(memory, field, setup["code_mask"], setup["mod_mask"]):

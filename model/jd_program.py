@@ -17,7 +17,7 @@ SCALE_SHIFT = 6
 BSHIFT = 4
 H_EXP = 19
 VONE = 1024
-STEP_CAP = 2
+STEP_CAP = 3
 CONVERGED_LSB = 2
 
 # Shifts of the derived matrices (see the detection chapter for the derivation)
@@ -110,8 +110,8 @@ class Affine:
 
 @dataclass
 class OperandA:
-    region: Optional[str]
-    fmt: str = "c16"          # c16 value index, smp8 element index, or self
+    region: str
+    fmt: str = "c16"          # c16 value index or smp8 element index
     index: Affine = field(default_factory=Affine)
     conj: bool = False
 
@@ -218,10 +218,13 @@ def _field_ops(f):
                 subtract=True, only_block=21 if f == 0 else 0),
     ], rowdest=RowDest("z", Affine(base=ZBASE + 8, blk=8)))
 
-    # Field 2 gives its blocks from 21 down, in the feedback unit's order
+    # Field 1 reads HT from the feedback banks, which the feedback unit takes only after output1, so that its
+    # writes of v to the response bank meet no read there. Field 2 gives its blocks from 21 down, in the feedback
+    # unit's order.
+    ht = OperandB("ht_temp_x", "ht_temp_y", Affine(base=64, grp=1, low=4)) if f == 0 else \
+        OperandB("ht_x", "ht_y", Affine(base=448, grp=1, low=4))
     output = MacOp(f"output{f + 1}", rows=1, nblk=22, reverse=(f == 1), shift=SHIFT_OUTPUT, segments=[
-        Segment("4g", 16, 16, OperandA("z", "c16", Affine(base=2 * ZBASE + 16, blk=16, low=1)),
-                OperandB("ht_x", "ht_y", Affine(base=448, grp=1, low=4))),
+        Segment("4g", 16, 16, OperandA("z", "c16", Affine(base=2 * ZBASE + 16, blk=16, low=1)), ht),
     ], rowdest=RowDest(f"v_{f}", Affine(base=VBASE[f], blk=8)))
     return [lead, filt, output]
 
@@ -248,10 +251,6 @@ def schur_step(step):
 def setup_ops():
     a_pair = OperandB("a_x", "a_y", Affine(grp=1, low=4, high=128))
     return [
-        CopyOp("copy_a", rows=64, source="resp", base=0, row=1, col=64,
-               pair=PairDest("a_x", "a_y", Affine(row=4, grp=1))),
-        MacOp("norm", rows=1, segments=[Segment("0", 62, 31, OperandA(None, "self"), a_pair)],
-              options=("norm",)),
         MacOp("corr0", rows=16, gsel="upper", nsh=1, options=("noise", "unit"), segments=[
             Segment("0", 62, 31, OperandA("resp", "c16", Affine(row=64, low=1, high=32), conj=True), a_pair),
         ], pair=PairDest("r0_x", "r0_y", Affine(base=0, row=4, grp=1))),
@@ -323,7 +322,7 @@ def describe(op):
              f"init {init}, shift {shift}, options {' '.join(op.options) or '-'}{', drain' if op.drain else ''}"]
     for number, seg in enumerate(op.segments, 1):
         a = seg.a
-        a_text = "self" if a.fmt == "self" else f"{a.region} {a.fmt} {_affine_text(a.index)}"
+        a_text = f"{a.region} {a.fmt} {_affine_text(a.index)}"
         lines.append(f"    seg{number}: t {seg.lo}..{seg.hi}-1 tmod {seg.tmod}"
                      f"{' block ' + str(seg.only_block) + ' only' if seg.only_block is not None else ''}"
                      f"{' subtract' if seg.subtract else ''}; a {'conj ' if a.conj else ''}{a_text}; "

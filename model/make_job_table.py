@@ -19,7 +19,7 @@ ARRAY = os.path.join(ROOT, "rtl", "jd_lane_array.sv")
 FB_BANKS = {prog.FB0, prog.FB1, prog.FB2, prog.FB3}
 LO = {"0": 0, "r+1": 1, "4g": 2}
 GSEL = {"all": 0, "upper": 1, "lower": 2, "diag": 3}
-FMT = {"c16": 0, "smp8": 1, "self": 2}
+FMT = {"c16": 0, "smp8": 1}
 
 
 class TableError(Exception):
@@ -253,17 +253,16 @@ def encode(op, extra):
              "only": int(seg.only_block is not None), "blk": seg.only_block or 0, "sub": int(seg.subtract),
              "fmt": FMT[seg.a.fmt], "a_bank": 0, "a_conj": int(seg.a.conj), "a_base": 0, "a_blk": 0,
              "a_row": 0, "a_grp": 0, "a_low": 0, "a_high": 0, "ra": (0, 0)}
-        if seg.a.fmt != "self":
-            a_region = region(seg.a.region)
-            d["a_bank"] = bank_code(a_region.bank)
-            ix = seg.a.index
-            d["a_base"] = ix.base
-            d["a_blk"] = stride(ix.blk, name)
-            d["a_row"] = stride(ix.row, name)
-            d["a_grp"] = stride(ix.grp, name)
-            d["a_low"] = stride(ix.low, name)
-            d["a_high"] = stride(ix.high, name)
-            d["ra"] = (a_region.start, a_region.end)
+        a_region = region(seg.a.region)
+        d["a_bank"] = bank_code(a_region.bank)
+        ix = seg.a.index
+        d["a_base"] = ix.base
+        d["a_blk"] = stride(ix.blk, name)
+        d["a_row"] = stride(ix.row, name)
+        d["a_grp"] = stride(ix.grp, name)
+        d["a_low"] = stride(ix.low, name)
+        d["a_high"] = stride(ix.high, name)
+        d["ra"] = (a_region.start, a_region.end)
         bx, by = region(seg.b.x), region(seg.b.y)
         w = seg.b.word
         d.update({"b_x": bank_code(bx.bank), "b_y": bank_code(by.bank), "b_conj": int(seg.b.conj),

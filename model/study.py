@@ -74,8 +74,9 @@ def schur_step_check():
     made = sig.make_slot(rng, channel, 0xFFFF, 0xFF00, 0.0, scramble=gc.SCRAMBLE)
     est = sig.estimate_words(1, made["taps"], made["contrib"])
     memory = Memory()
-    jm.load_slot(memory, made["chips"], est, 0xFFFF, gc.SCRAMBLE)
+    nsh = jm.load_slot(memory, made["chips"], est, 0xFFFF, gc.SCRAMBLE)
     engine = Engine(memory, 0xFFFF, NOISE_REG)
+    engine.nsh = nsh
     for op in prog.setup_ops():
         engine.run(op)
 

@@ -101,7 +101,7 @@ module jd_job_table (
   assign c_floor_w = 12'd64;
   assign c_scale_shift = 6'd6;
   assign c_nsh_bits = 6'd14;
-  assign c_step_cap = 4'd2;
+  assign c_step_cap = 4'd3;
   assign c_converged_lsb = 4'd2;
 
   // Operations
@@ -166,32 +166,6 @@ module jd_job_table (
     op_label = "end";
     case (op)
       6'd0: begin
-        op_label = "copy_a";
-        op_kind = 2'd2;
-        op_rows = 7'd32;
-        op_nblk = 5'd1;
-        op_pair = 1'd1;
-        op_pair_x = 4'd3;
-        op_pair_y = 4'd4;
-        op_pair_row = 4'd3;
-        op_pair_grp = 4'd1;
-        sg_en[0] = 1'b1;
-        sg_hi_n[0] = 7'd5;
-        sg_tmod[0] = 6'd16;
-        rp_lo = 10'd0;
-        rp_hi = 10'd256;
-      end
-      6'd1: begin
-        op_label = "norm";
-        op_kind = 2'd1;
-        op_rows = 7'd1;
-        op_nblk = 5'd1;
-        op_norm = 1'd1;
-        sg_en[0] = 1'b1;
-        sg_hi_n[0] = 7'd62;
-        sg_tmod[0] = 6'd31;
-      end
-      6'd2: begin
         op_label = "corr0";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -212,7 +186,7 @@ module jd_job_table (
         rp_lo = 10'd0;
         rp_hi = 10'd64;
       end
-      6'd3: begin
+      6'd1: begin
         op_label = "corr1";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -234,7 +208,7 @@ module jd_job_table (
         rp_lo = 10'd64;
         rp_hi = 10'd128;
       end
-      6'd4: begin
+      6'd2: begin
         op_label = "chol0";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -272,7 +246,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd128;
       end
-      6'd5: begin
+      6'd3: begin
         op_label = "solve0";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -309,7 +283,7 @@ module jd_job_table (
         rz_lo = 10'd128;
         rz_hi = 10'd256;
       end
-      6'd6: begin
+      6'd4: begin
         op_label = "chol1";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -350,7 +324,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd128;
       end
-      6'd7: begin
+      6'd5: begin
         op_label = "solve1";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -378,7 +352,7 @@ module jd_job_table (
         op_wspace = 2'd1;
         op_fb = 1'd1;
         op_loop_end = 1'd1;
-        op_loop_start = 6'd6;
+        op_loop_start = 6'd4;
         sg_en[0] = 1'b1;
         sg_hi_kind[0] = 2'd1;
         sg_tmod[0] = 6'd16;
@@ -389,7 +363,7 @@ module jd_job_table (
         rz_lo = 10'd128;
         rz_hi = 10'd256;
       end
-      6'd8: begin
+      6'd6: begin
         op_label = "inverse";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -420,7 +394,7 @@ module jd_job_table (
         rz_lo = 10'd256;
         rz_hi = 10'd384;
       end
-      6'd9: begin
+      6'd7: begin
         op_label = "copy_h";
         op_kind = 2'd2;
         op_rows = 7'd8;
@@ -438,7 +412,7 @@ module jd_job_table (
         rp_lo = 10'd128;
         rp_hi = 10'd192;
       end
-      6'd10: begin
+      6'd8: begin
         op_label = "feedback";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -460,7 +434,7 @@ module jd_job_table (
         rp_lo = 10'd0;
         rp_hi = 10'd32;
       end
-      6'd11: begin
+      6'd9: begin
         op_label = "taps";
         op_kind = 2'd1;
         op_rows = 7'd32;
@@ -481,7 +455,7 @@ module jd_job_table (
         rp_lo = 10'd0;
         rp_hi = 10'd256;
       end
-      6'd12: begin
+      6'd10: begin
         op_label = "whiten";
         op_kind = 2'd1;
         op_rows = 7'd16;
@@ -501,7 +475,7 @@ module jd_job_table (
         rp_lo = 10'd384;
         rp_hi = 10'd448;
       end
-      6'd13: begin
+      6'd11: begin
         op_label = "copy_ht";
         op_kind = 2'd2;
         op_rows = 7'd16;
@@ -519,7 +493,7 @@ module jd_job_table (
         rp_lo = 10'd448;
         rp_hi = 10'd512;
       end
-      6'd14: begin
+      6'd12: begin
         op_label = "lead1";
         op_kind = 2'd1;
         op_rows = 7'd1;
@@ -535,7 +509,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd184;
       end
-      6'd15: begin
+      6'd13: begin
         op_label = "filter1";
         op_kind = 2'd1;
         op_rows = 7'd1;
@@ -561,7 +535,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd184;
       end
-      6'd16: begin
+      6'd14: begin
         op_label = "output1";
         op_kind = 2'd1;
         op_rows = 7'd1;
@@ -571,6 +545,7 @@ module jd_job_table (
         op_rowd_bank = 4'd2;
         op_rowd_blk = 4'd4;
         op_wspace = 2'd1;
+        op_fb = 1'd1;
         op_field_end = 2'd1;
         sg_en[0] = 1'b1;
         sg_lo[0] = 2'd2;
@@ -579,7 +554,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd176;
       end
-      6'd17: begin
+      6'd15: begin
         op_label = "lead2";
         op_kind = 2'd1;
         op_rows = 7'd1;
@@ -598,7 +573,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd184;
       end
-      6'd18: begin
+      6'd16: begin
         op_label = "filter2";
         op_kind = 2'd1;
         op_rows = 7'd1;
@@ -623,7 +598,7 @@ module jd_job_table (
         rz_lo = 10'd0;
         rz_hi = 10'd184;
       end
-      6'd19: begin
+      6'd17: begin
         op_label = "output2";
         op_kind = 2'd1;
         op_rows = 7'd1;
@@ -678,26 +653,6 @@ module jd_job_table (
     case ({op, seg})
       {6'd0, 2'd0}: begin
         sa_bank = 4'd2;
-        sa_row = 4'd2;
-        sa_grp = 4'd9;
-        sa_low = 4'd7;
-        ra_lo = 10'd0;
-        ra_hi = 10'd512;
-      end
-      {6'd1, 2'd0}: begin
-        sa_fmt = 2'd2;
-        sb_x = 4'd3;
-        sb_y = 4'd4;
-        sb_grp = 4'd1;
-        sb_low = 4'd3;
-        sb_high = 4'd8;
-        rx_lo = 10'd0;
-        rx_hi = 10'd256;
-        ry_lo = 10'd0;
-        ry_hi = 10'd256;
-      end
-      {6'd2, 2'd0}: begin
-        sa_bank = 4'd2;
         sa_conj = 1'd1;
         sa_row = 4'd7;
         sa_low = 4'd1;
@@ -714,7 +669,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd3, 2'd0}: begin
+      {6'd1, 2'd0}: begin
         sa_bank = 4'd2;
         sa_conj = 1'd1;
         sa_base = 12'd16;
@@ -731,7 +686,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd3, 2'd1}: begin
+      {6'd1, 2'd1}: begin
         sa_bank = 4'd2;
         sa_conj = 1'd1;
         sa_base = 12'd48;
@@ -749,7 +704,61 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
+      {6'd2, 2'd0}: begin
+        sg_sub = 1'd1;
+        sa_bank = 4'd9;
+        sa_conj = 1'd1;
+        sa_row = 4'd1;
+        sa_low = 4'd5;
+        sb_x = 4'd7;
+        sb_y = 4'd8;
+        sb_grp = 4'd1;
+        sb_low = 4'd3;
+        ra_lo = 10'd0;
+        ra_hi = 10'd128;
+        rx_lo = 10'd0;
+        rx_hi = 10'd64;
+        ry_lo = 10'd0;
+        ry_hi = 10'd64;
+      end
+      {6'd3, 2'd0}: begin
+        sg_sub = 1'd1;
+        sa_bank = 4'd9;
+        sa_conj = 1'd1;
+        sa_row = 4'd1;
+        sa_low = 4'd5;
+        sb_x = 4'd3;
+        sb_y = 4'd4;
+        sb_base = 9'd64;
+        sb_grp = 4'd1;
+        sb_low = 4'd3;
+        ra_lo = 10'd0;
+        ra_hi = 10'd128;
+        rx_lo = 10'd64;
+        rx_hi = 10'd128;
+        ry_lo = 10'd64;
+        ry_hi = 10'd128;
+      end
       {6'd4, 2'd0}: begin
+        sg_sub = 1'd1;
+        sa_bank = 4'd6;
+        sa_conj = 1'd1;
+        sa_base = 12'd256;
+        sa_row = 4'd1;
+        sa_low = 4'd5;
+        sb_x = 4'd3;
+        sb_y = 4'd4;
+        sb_base = 9'd64;
+        sb_grp = 4'd1;
+        sb_low = 4'd3;
+        ra_lo = 10'd128;
+        ra_hi = 10'd256;
+        rx_lo = 10'd64;
+        rx_hi = 10'd128;
+        ry_lo = 10'd64;
+        ry_hi = 10'd128;
+      end
+      {6'd4, 2'd1}: begin
         sg_sub = 1'd1;
         sa_bank = 4'd9;
         sa_conj = 1'd1;
@@ -786,76 +795,22 @@ module jd_job_table (
       end
       {6'd6, 2'd0}: begin
         sg_sub = 1'd1;
-        sa_bank = 4'd6;
-        sa_conj = 1'd1;
-        sa_base = 12'd256;
-        sa_row = 4'd1;
-        sa_low = 4'd5;
-        sb_x = 4'd3;
-        sb_y = 4'd4;
-        sb_base = 9'd64;
-        sb_grp = 4'd1;
-        sb_low = 4'd3;
-        ra_lo = 10'd128;
-        ra_hi = 10'd256;
-        rx_lo = 10'd64;
-        rx_hi = 10'd128;
-        ry_lo = 10'd64;
-        ry_hi = 10'd128;
-      end
-      {6'd6, 2'd1}: begin
-        sg_sub = 1'd1;
         sa_bank = 4'd9;
-        sa_conj = 1'd1;
         sa_row = 4'd1;
         sa_low = 4'd5;
         sb_x = 4'd7;
         sb_y = 4'd8;
+        sb_base = 9'd64;
         sb_grp = 4'd1;
         sb_low = 4'd3;
         ra_lo = 10'd0;
         ra_hi = 10'd128;
-        rx_lo = 10'd0;
-        rx_hi = 10'd64;
-        ry_lo = 10'd0;
-        ry_hi = 10'd64;
+        rx_lo = 10'd64;
+        rx_hi = 10'd128;
+        ry_lo = 10'd64;
+        ry_hi = 10'd128;
       end
       {6'd7, 2'd0}: begin
-        sg_sub = 1'd1;
-        sa_bank = 4'd9;
-        sa_conj = 1'd1;
-        sa_row = 4'd1;
-        sa_low = 4'd5;
-        sb_x = 4'd3;
-        sb_y = 4'd4;
-        sb_base = 9'd64;
-        sb_grp = 4'd1;
-        sb_low = 4'd3;
-        ra_lo = 10'd0;
-        ra_hi = 10'd128;
-        rx_lo = 10'd64;
-        rx_hi = 10'd128;
-        ry_lo = 10'd64;
-        ry_hi = 10'd128;
-      end
-      {6'd8, 2'd0}: begin
-        sg_sub = 1'd1;
-        sa_bank = 4'd9;
-        sa_row = 4'd1;
-        sa_low = 4'd5;
-        sb_x = 4'd7;
-        sb_y = 4'd8;
-        sb_base = 9'd64;
-        sb_grp = 4'd1;
-        sb_low = 4'd3;
-        ra_lo = 10'd0;
-        ra_hi = 10'd128;
-        rx_lo = 10'd64;
-        rx_hi = 10'd128;
-        ry_lo = 10'd64;
-        ry_hi = 10'd128;
-      end
-      {6'd9, 2'd0}: begin
         sa_bank = 4'd5;
         sa_base = 12'd512;
         sa_row = 4'd2;
@@ -864,7 +819,7 @@ module jd_job_table (
         ra_lo = 10'd256;
         ra_hi = 10'd384;
       end
-      {6'd10, 2'd0}: begin
+      {6'd8, 2'd0}: begin
         sa_bank = 4'd5;
         sa_base = 12'd496;
         sa_row = 4'd1;
@@ -881,7 +836,7 @@ module jd_job_table (
         ry_lo = 10'd64;
         ry_hi = 10'd128;
       end
-      {6'd11, 2'd0}: begin
+      {6'd9, 2'd0}: begin
         sa_bank = 4'd2;
         sa_blk = 4'd6;
         sa_row = 4'd1;
@@ -898,7 +853,7 @@ module jd_job_table (
         ry_lo = 10'd128;
         ry_hi = 10'd192;
       end
-      {6'd12, 2'd0}: begin
+      {6'd10, 2'd0}: begin
         sa_bank = 4'd6;
         sa_base = 12'd256;
         sa_row = 4'd5;
@@ -915,7 +870,7 @@ module jd_job_table (
         ry_lo = 10'd128;
         ry_hi = 10'd192;
       end
-      {6'd13, 2'd0}: begin
+      {6'd11, 2'd0}: begin
         sa_bank = 4'd5;
         sa_base = 12'd512;
         sa_row = 4'd5;
@@ -924,7 +879,7 @@ module jd_job_table (
         ra_lo = 10'd256;
         ra_hi = 10'd384;
       end
-      {6'd14, 2'd0}: begin
+      {6'd12, 2'd0}: begin
         sa_fmt = 2'd1;
         sa_low = 4'd2;
         sa_high = 4'd1;
@@ -942,7 +897,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd15, 2'd0}: begin
+      {6'd13, 2'd0}: begin
         sa_fmt = 2'd1;
         sa_blk = 4'd6;
         sa_low = 4'd2;
@@ -960,7 +915,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd15, 2'd1}: begin
+      {6'd13, 2'd1}: begin
         sg_sub = 1'd1;
         sa_bank = 4'd4;
         sa_blk = 4'd5;
@@ -978,7 +933,7 @@ module jd_job_table (
         ry_lo = 10'd384;
         ry_hi = 10'd448;
       end
-      {6'd15, 2'd2}: begin
+      {6'd13, 2'd2}: begin
         sg_sub = 1'd1;
         sa_base = 12'd864;
         sa_low = 4'd1;
@@ -997,24 +952,24 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd16, 2'd0}: begin
+      {6'd14, 2'd0}: begin
         sa_bank = 4'd4;
         sa_base = 12'd16;
         sa_blk = 4'd5;
         sa_low = 4'd1;
-        sb_x = 4'd5;
-        sb_y = 4'd2;
-        sb_base = 9'd448;
+        sb_x = 4'd7;
+        sb_y = 4'd8;
+        sb_base = 9'd64;
         sb_grp = 4'd1;
         sb_low = 4'd3;
         ra_lo = 10'd0;
         ra_hi = 10'd184;
-        rx_lo = 10'd448;
-        rx_hi = 10'd512;
-        ry_lo = 10'd448;
-        ry_hi = 10'd512;
+        rx_lo = 10'd64;
+        rx_hi = 10'd128;
+        ry_lo = 10'd64;
+        ry_hi = 10'd128;
       end
-      {6'd17, 2'd0}: begin
+      {6'd15, 2'd0}: begin
         sa_fmt = 2'd1;
         sa_base = 12'd992;
         sa_low = 4'd2;
@@ -1033,7 +988,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd17, 2'd1}: begin
+      {6'd15, 2'd1}: begin
         sg_sub = 1'd1;
         sa_base = 12'd896;
         sa_low = 4'd1;
@@ -1052,7 +1007,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd18, 2'd0}: begin
+      {6'd16, 2'd0}: begin
         sa_fmt = 2'd1;
         sa_base = 12'd992;
         sa_blk = 4'd6;
@@ -1071,7 +1026,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd18, 2'd1}: begin
+      {6'd16, 2'd1}: begin
         sg_sub = 1'd1;
         sa_bank = 4'd4;
         sa_blk = 4'd5;
@@ -1089,7 +1044,7 @@ module jd_job_table (
         ry_lo = 10'd384;
         ry_hi = 10'd448;
       end
-      {6'd18, 2'd2}: begin
+      {6'd16, 2'd2}: begin
         sg_sub = 1'd1;
         sa_base = 12'd896;
         sa_low = 4'd1;
@@ -1107,7 +1062,7 @@ module jd_job_table (
         ry_lo = 10'd0;
         ry_hi = 10'd256;
       end
-      {6'd19, 2'd0}: begin
+      {6'd17, 2'd0}: begin
         sa_bank = 4'd4;
         sa_base = 12'd16;
         sa_blk = 4'd5;

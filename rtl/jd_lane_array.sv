@@ -43,7 +43,7 @@ module jd_lane_array #(
   // The operand selects and request registers exist only for these banks. The table check compares
   // them with the program.
   localparam logic [BANKS-1:0] VALUE_BANKS = 10'b1001110111;
-  localparam logic [BANKS-1:0] X_BANKS = 10'b0010101100;
+  localparam logic [BANKS-1:0] X_BANKS = 10'b0010101000;
   localparam logic [BANKS-1:0] Y_BANKS = 10'b0101111100;
   localparam logic [BANKS-1:0] WRITE_BANKS = 10'b1111111100;
   localparam logic SAMPLE_READS = 1'b1;

@@ -66,7 +66,7 @@ def make(name, out, smp_buf):
     slot = jd_signal.make_slot(rng, h, code_mask, mod_mask, noise_rms)
     est = jd_signal.estimate_words(7, slot["taps"], slot["contrib"])
     memory = jd_engine.Memory()
-    jd_model.load_slot(memory, slot["chips"], est, code_mask, 0)
+    nsh = jd_model.load_slot(memory, slot["chips"], est, code_mask, 0)
     port = dict(BANK_PORT)
     port[prog.SMP] = smp_buf
 
@@ -101,7 +101,7 @@ def make(name, out, smp_buf):
         return cycles
 
     jd_engine.Engine.run = run
-    engine = jd_model.run_program(memory, code_mask, loading)
+    engine = jd_model.run_program(memory, code_mask, loading, nsh)
     jd_engine.Engine.run = plain_run
 
     total = 0
