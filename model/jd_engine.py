@@ -11,6 +11,7 @@ WRITE_LATENCY = 8
 SCALE_LATENCY = 3
 RSQRT_LATENCY = 6
 PIVOT_WAIT = 3 + READ_LATENCY + RSQRT_LATENCY
+SCALE_DISTANCE = 4
 OP_START = 2
 
 
@@ -242,8 +243,11 @@ class Engine:
                         hi = self._bound(seg.hi, r, g)
                         banks = (a_access.region.bank, bx.region.bank, by.region.bank)
                         for t in range(lo, hi):
+                            # The last term reads row r-1 of group g, and of group r/4 where operand a is the
+                            # op's own row-major output (G[r-1][r] in chol)
                             if op.drain and seg.hi == "r" and t == hi - 1:
-                                read_banks.append("drain")
+                                own = op.rowdest is not None and seg.a.region == op.rowdest.region
+                                read_banks.append(("drain", {g, r // 4} if own else {g}))
                             t_low, t_high = t % seg.tmod, t // seg.tmod
                             address = seg.b.word.at(b=b, r=r, g=g, t_low=t_low, t_high=t_high)
                             bvals = self._pair(bx, by, address, name)
@@ -324,7 +328,7 @@ class Engine:
                         writes.append((rd.region.bank,))
                     if self.trace is not None:
                         self.trace.append((name, b, r, g, [tuple(v) for v in out]))
-                    timing.group(read_banks, writes, pivoted, "scale" in opts, (order, o), b)
+                    timing.group(read_banks, writes, pivoted, "pivot" in opts, (order, o), g, b)
         SATURATIONS.pop(name, None)
         self.cycles[name] = timing.finish()
         self.block_ready[name] = dict(timing.block_ready)
@@ -332,43 +336,83 @@ class Engine:
 
 
 class _Timing:
-    """Cycle estimate: one issue slot per term and per init, writes steal issue slots on busy banks."""
+    """Cycle estimate: one issue slot per term and per init, writes steal issue slots on busy banks.
+
+    A pivot group's scale pass takes one issue slot once INV[r] is ready, while the next groups and rows issue."""
 
     def __init__(self, op):
         self.cycle = OP_START
+        self.last_issue = OP_START - 1
         self.pending = []
+        self.rewrites = []
+        self.inv_ready = {}
+        self.rsqrt_free = 0
         self.landed = {}
         self.block_ready = {}
         self.last_write = 0
+        self.scaled = "scale" in op.options
 
-    def group(self, read_banks, writes, pivoted, scaled, row, block):
-        for banks in read_banks:
-            if banks == "drain":
-                earlier = [ready for key, ready in self.landed.items() if key < row]
-                if earlier:
-                    self.cycle = max(self.cycle, max(earlier) + 1)
+    def group(self, read_banks, writes, pivoted, waits_inv, row, g, block):
+        for index, banks in enumerate(read_banks):
+            if banks[0] == "drain":
+                self._drain(row, banks[1])
                 continue
+
+            # A group of the pivot's row needs INV[r] at its scale pass, four cycles after its last term
+            if waits_inv and not pivoted and index == len(read_banks) - 1:
+                self.cycle = max(self.cycle, self.inv_ready[row] - SCALE_DISTANCE)
             self._issue(banks)
-        ready = self.cycle + WRITE_LATENCY + (SCALE_LATENCY if scaled else 0)
         if pivoted:
-            ready += RSQRT_LATENCY
-            self.cycle += PIVOT_WAIT
+            # The pivot reaches the rsqrt unit after the round stage, one pivot at a time
+            start = max(self.last_issue + PIVOT_WAIT - RSQRT_LATENCY, self.rsqrt_free)
+            self.rsqrt_free = start + RSQRT_LATENCY
+            self.inv_ready[row] = self.rsqrt_free
+            self.rewrites.append((self.rsqrt_free, writes, row, g, block))
+            return
+        ready = self.cycle + WRITE_LATENCY + (SCALE_LATENCY if self.scaled else 0)
+        self._result(ready, writes, row, g, block)
+
+    def _result(self, ready, writes, row, g, block):
         for banks in writes:
             self.pending.append((ready, banks))
             ready += 1
-        self.landed[row] = max(self.landed.get(row, 0), ready)
+        self.landed[(row, g)] = max(self.landed.get((row, g), 0), ready)
         self.block_ready[block] = max(self.block_ready.get(block, 0), ready)
         self.last_write = max(self.last_write, ready)
 
+    def _rewrite(self, needed=lambda row, g: False):
+        """Place the scale passes of pivot groups that are due, and those up to the last that a drain waits for."""
+        last = max((index for index, item in enumerate(self.rewrites) if needed(item[2], item[3])), default=-1)
+        while self.rewrites and (last >= 0 or self.rewrites[0][0] <= self.cycle):
+            due, writes, row, g, block = self.rewrites.pop(0)
+            last -= 1
+
+            # Take a free slot after the last issue, in a stall if there is one
+            slot = max(due, self.last_issue + 1)
+            if slot >= self.cycle:
+                self.cycle = slot + 1
+            self.last_issue = max(self.last_issue, slot)
+            ready = slot + 1 + WRITE_LATENCY + SCALE_LATENCY + RSQRT_LATENCY - PIVOT_WAIT
+            self._result(ready, writes, row, g, block)
+
+    def _drain(self, row, groups):
+        self._rewrite(lambda key, g: key < row and g in groups)
+        earlier = [ready for (key, g), ready in self.landed.items() if key < row and g in groups]
+        if earlier:
+            self.cycle = max(self.cycle, max(earlier) + 1)
+
     def _issue(self, banks):
         while True:
+            self._rewrite()
             due = [w for w in self.pending if w[0] <= self.cycle]
             clash = [w for w in due if any(bank in banks for bank in w[1])]
             self.pending = [w for w in self.pending if w[0] > self.cycle]
             if not clash:
                 break
             self.cycle += 1
+        self.last_issue = self.cycle
         self.cycle += 1
 
     def finish(self):
+        self._rewrite(lambda row, g: True)
         return max(self.cycle, self.last_write + 1)
