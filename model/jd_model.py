@@ -78,6 +78,7 @@ def sample_words(chips):
 
 
 def load_slot(memory, chips, est_words, code_mask, scramble):
+    """Fill the banks as the sample writer and the response builder do, and return the builder's NSH."""
     for bank in memory.words:
         memory.invalidate(bank)
     for address, word in enumerate(sample_words(chips)):
