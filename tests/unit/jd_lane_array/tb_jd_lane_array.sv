@@ -148,7 +148,9 @@ module tb_jd_lane_array;
   int          pin_faults;
   int          stray_reads;
   int          idle_requests;
+  int          early_reads;
   logic [63:0] got [int];
+  bit          op_writes [int];
 
   task automatic read_files(input string dir);
     int    file;
@@ -281,6 +283,17 @@ module tb_jd_lane_array;
     unexpected = 0;
     op_index++;
     op_start = cycle;
+    list_writes();
+  endtask
+
+  // List the words that the current op writes
+  task automatic list_writes();
+    op_writes.delete();
+    if (op_index < op_name.size()) begin
+      for (int k = op_first[op_index]; k < op_first[op_index] + op_count[op_index]; k++) begin
+        op_writes[exp_key[k]] = 1;
+      end
+    end
   endtask
 
   // Watch the write requests
@@ -292,14 +305,7 @@ module tb_jd_lane_array;
           int  key;
           bit  known;
           key = b * 1024 + int'(mem_addr[b]);
-          known = 0;
-          if (op_index < op_name.size()) begin
-            for (int k = op_first[op_index]; k < op_first[op_index] + op_count[op_index]; k++) begin
-              if (exp_key[k] == key) begin
-                known = 1;
-              end
-            end
-          end
+          known = op_writes.exists(key);
           if (!known) begin
             if (unexpected < 4) begin
               $display("FAIL unexpected write of bank %0d word %0d in op %0d", b, mem_addr[b], op_index);
@@ -307,6 +313,18 @@ module tb_jd_lane_array;
             unexpected++;
           end
           got[key] = mem_wdata[b];
+        end
+      end
+      // Check that no op reads a word of its own output before writing it
+      // Every op reads its own output only where it has already written it, so an earlier read is a missed wait.
+      for (int b = 0; b < 10; b++) begin
+        int key;
+        key = b * 1024 + int'(mem_addr[b]);
+        if (mem_en[b] && !mem_we[b] && op_writes.exists(key) && !got.exists(key)) begin
+          if (early_reads < 4) begin
+            $display("FAIL read of bank %0d word %0d in op %0d before the op wrote it", b, mem_addr[b], op_index);
+          end
+          early_reads++;
         end
       end
       for (int b = 0; b < 10; b++) begin
@@ -364,6 +382,7 @@ module tb_jd_lane_array;
     pin_faults = 0;
     stray_reads = 0;
     idle_requests = 0;
+    early_reads = 0;
     marks = 0;
     field_marks = 0;
     cycle = 0;
@@ -371,6 +390,7 @@ module tb_jd_lane_array;
       $fatal(1, "tb_jd_lane_array: no +case folder given");
     end
     read_files(dir);
+    list_writes();
     rst_n = 1'b0;
     start = 1'b0;
     fb_free = 1'b1;
@@ -416,6 +436,13 @@ module tb_jd_lane_array;
       failed++;
     end else begin
       $display("bank enables ok: reads only in banks of the op, none while idle, no write-through");
+      passed++;
+    end
+    if (early_reads != 0) begin
+      $display("FAIL %0d reads of words that their op had not yet written", early_reads);
+      failed++;
+    end else begin
+      $display("read order ok: no op read its own output before writing it");
       passed++;
     end
     if (marks != 22 || field_marks != 1) begin
