@@ -20,6 +20,8 @@ module jd_lane (
   input  logic        in_zero,
   input  logic        in_floor,
   input  logic        in_r12,
+  input  logic        in_hold_load,
+  input  logic        in_hold_use,
   input  logic [5:0]  in_shift,
   input  logic [2:0]  in_init_shift,
   input  logic [23:0] in_a,
@@ -72,6 +74,8 @@ module jd_lane (
   logic        o_unit;
   logic        o_zero;
   logic        o_r12;
+  logic        o_hold_load;
+  logic        o_hold_use;
   logic [5:0]  o_shift;
   logic [2:0]  o_init_shift;
   logic [23:0] o_a;
@@ -109,6 +113,8 @@ module jd_lane (
     o_unit <= in_unit;
     o_zero <= in_zero;
     o_r12 <= in_r12;
+    o_hold_load <= in_hold_load;
+    o_hold_use <= in_hold_use;
     o_shift <= in_shift;
     o_init_shift <= in_init_shift;
     o_a <= a_next;
@@ -287,6 +293,8 @@ module jd_lane (
   logic                m_unit;
   logic                m_zero;
   logic                m_r12;
+  logic                m_hold_load;
+  logic                m_hold_use;
   logic [5:0]          m_shift;
   logic [TREE-1:0]     m_sum_re;
   logic [TREE-1:0]     m_carry_re;
@@ -312,6 +320,8 @@ module jd_lane (
     m_unit <= o_unit;
     m_zero <= o_zero;
     m_r12 <= o_r12;
+    m_hold_load <= o_hold_load;
+    m_hold_use <= o_hold_use;
     m_shift <= o_shift;
     m_sum_re <= sum_re;
     m_carry_re <= carry_re;
@@ -391,6 +401,8 @@ module jd_lane (
   logic           f_unit;
   logic           f_zero;
   logic           f_r12;
+  logic           f_hold_load;
+  logic           f_hold_use;
   logic [5:0]     f_shift;
   logic [ACC-1:0] f_re;
   logic [ACC-1:0] f_im;
@@ -412,6 +424,8 @@ module jd_lane (
     f_unit <= m_unit;
     f_zero <= m_zero;
     f_r12 <= m_r12;
+    f_hold_load <= m_hold_load;
+    f_hold_use <= m_hold_use;
     f_shift <= m_shift;
     f_re <= next_re;
     f_im <= next_im;
@@ -457,6 +471,39 @@ module jd_lane (
     return kept[16:1];
   endfunction
 
+  // Hold a pivot group's accumulator until its INV is known
+  // The scale pass rounds at bit e + 4 with e from 0 to 7, so the accumulator is kept from bit 3 and saturated
+  // to 20 bits. Truncating below a rounding point leaves the rounding exact, and every clipped value still
+  // saturates the 12-bit first pass.
+  function automatic logic [19:0] hold_value(input logic [ACC-1:0] value);
+    if (value[ACC-1:22] != {(ACC-22){value[ACC-1]}}) begin
+      return value[ACC-1] ? 20'h80000 : 20'h7ffff;
+    end
+    return value[22:3];
+  endfunction
+
+  logic        hold_clk;
+  logic [19:0] hold_re;
+  logic [19:0] hold_im;
+  logic [ACC-1:0] round_in_re;
+  logic [ACC-1:0] round_in_im;
+
+  jd_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (f_valid & f_hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_re <= hold_value(f_re);
+    hold_im <= hold_value(f_im);
+  end
+
+  // Round the held value in place of the accumulator
+  assign round_in_re = f_hold_use ? {{(ACC-23){hold_re[19]}}, hold_re, 3'd0} : f_re;
+  assign round_in_im = f_hold_use ? {{(ACC-23){hold_im[19]}}, hold_im, 3'd0} : f_im;
+
   logic        r_noise;
   logic        r_unit;
   logic        r_zero;
@@ -473,8 +520,8 @@ module jd_lane (
     r_noise <= f_noise;
     r_unit <= f_unit;
     r_zero <= f_zero;
-    r_re <= round_shift(f_re, f_shift, f_r12);
-    r_im <= round_shift(f_im, f_shift, f_r12);
+    r_re <= round_shift(round_in_re, f_shift, f_r12);
+    r_im <= round_shift(round_in_im, f_shift, f_r12);
   end
 
   // Finish stage: noise, unit, zero

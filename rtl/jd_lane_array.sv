@@ -344,6 +344,7 @@ module jd_lane_array #(
   logic                    c_inv_shift;
   logic [1:0]              seg_cur;
   logic                    issue;
+  logic                    issue_rewrite;
   logic [6:0]              open_row;
   logic [4:0]              open_blk;
   logic [1:0]              open_grp;
@@ -354,6 +355,7 @@ module jd_lane_array #(
   logic [1:0]              open_high;
   logic [3:0][31:0]        copy_cache;
   logic                    wq_pop;
+  logic                    rsqrt_due;
   logic                    rsqrt_ready;
   logic [2:0]              rsqrt_expo;
   logic [3:0]              pivot_row;
@@ -613,7 +615,9 @@ module jd_lane_array #(
   end
 
   // Pivot group waiting for INV, and scale passes four cycles after their group
-  // The scale pass reads the lanes' rounded first pass in the one cycle that it holds this group's value.
+  // The scale pass reads the lanes' rounded first pass in the one cycle that it holds this group's value. The
+  // pivot group's first pass needs e of its own INV, so the lanes hold its accumulator, and its rewrite rounds
+  // the held value once INV is ready while the next groups go on.
   logic       ps_valid;
   logic [3:0] ps_row;
   logic [1:0] ps_grp;
@@ -634,7 +638,18 @@ module jd_lane_array #(
       scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & inv_floor[chain_row[4]];
     end
   end
-  assign rewrite_ready = ps_valid & (inv_valid[ps_row] | (rsqrt_ready & (pivot_row == ps_row)));
+
+  // Mark the rewrite ready in the cycle that INV arrives
+  // Only one pivot is outstanding, so the next result of the rsqrt unit is always the outstanding pivot's.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_ready <= 1'b0;
+    end else if (rsqrt_due) begin
+      rewrite_ready <= 1'b1;
+    end else if (issue_rewrite) begin
+      rewrite_ready <= 1'b0;
+    end
+  end
 
   // Write unit
   logic [1:0]       wq_valid;
@@ -739,8 +754,10 @@ module jd_lane_array #(
   logic             drain_wait;
   logic [1:0]       ws_count;
   logic             ws_block;
-  logic             issue_rewrite;
+  logic             rewrite_slot;
   logic             issue_scale;
+  logic             pivot_wait;
+  logic             c_inv_wait;
   logic             rsqrt_busy;
   logic [DEPTH:1]   tag_valid;
 
@@ -762,9 +779,11 @@ module jd_lane_array #(
   assign drain_wait = c_reads_row & (older_results != 4'd0);
   assign ws_block = c_result & (ws_count != 2'd0);
   assign issue_scale = (state == STATE_RUN || state == STATE_FLUSH) & scale_due;
-  assign issue_rewrite = (state == STATE_RUN || state == STATE_FLUSH) & rewrite_ready & ~issue_scale &
-                         (ws_count == 2'd0);
-  assign issue = (state == STATE_RUN) & cand_valid & ~ps_valid & ~scale_due & ~drain_wait & ~ws_block & ~conflict;
+  assign rewrite_slot = rewrite_ready & (ws_count == 2'd0);
+  assign issue_rewrite = (state == STATE_RUN || state == STATE_FLUSH) & rewrite_slot & ~issue_scale;
+  assign pivot_wait = cand.pivot & ps_valid;
+  assign issue = (state == STATE_RUN) & cand_valid & ~scale_due & ~rewrite_slot & ~pivot_wait & ~c_inv_wait &
+                 ~drain_wait & ~ws_block & ~conflict;
   assign load = (state == STATE_RUN) & next_valid & (~cand_valid | issue);
 
   // Select the split first terms of the next positions
@@ -1095,6 +1114,7 @@ module jd_lane_array #(
     logic [3:0]  y_bank;
     logic        write;
     logic        pivot;
+    logic        hold_use;
     logic        norm;
     logic [6:0]  row;
     logic [1:0]  grp;
@@ -1131,6 +1151,7 @@ module jd_lane_array #(
     end else if (issue_rewrite) begin
       tok.valid = 1'b1;
       tok.last = 1'b1;
+      tok.hold_use = 1'b1;
       tok.r12 = 1'b1;
       tok.shift = {3'd0, (rsqrt_ready ? rsqrt_expo : inv_expo[pivot_row])} + 6'd5;
       tok.row = {3'd0, ps_row};
@@ -1191,6 +1212,27 @@ module jd_lane_array #(
     fresh.row = cand_column ? {row[5:0], term[2]} : row;
     fresh.grp = grp;
     fresh.blk = blk;
+  end
+
+  // Wait with the last term of a scaled group until INV of its row is valid
+  // The flag follows INV of the candidate's row as a register of its own, so that issue sees one flop.
+  logic [15:0] inv_next;
+
+  always_comb begin
+    inv_next = inv_valid;
+    if (rsqrt_ready) begin
+      inv_next[pivot_row] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_inv_wait <= 1'b0;
+    end else if (load) begin
+      c_inv_wait <= fields.scale & cand_last & ~cand_pivot & ~cand_copy & ~inv_next[row[3:0]];
+    end else begin
+      c_inv_wait <= c_inv_wait & ~inv_next[cand.row[3:0]];
+    end
   end
 
   // Hold the next token with its addresses and stall conditions
@@ -1478,6 +1520,8 @@ module jd_lane_array #(
       .in_zero       (stage.zero[l]),
       .in_floor      (stage.floor[l]),
       .in_r12        (stage.r12),
+      .in_hold_load  (stage.pivot),
+      .in_hold_use   (stage.hold_use),
       .in_shift      (stage.shift),
       .in_init_shift (stage.lane_first[l] ? 3'd0 : stage.init_shift),
       .in_a          (lane_a[l]),
@@ -1771,6 +1815,7 @@ module jd_lane_array #(
     .value   (rsqrt_value),
     .floor_value (c_floor),
     .busy    (rsqrt_busy),
+    .due     (rsqrt_due),
     .ready   (rsqrt_ready),
     .mant    (rsqrt_mant),
     .expo    (rsqrt_expo),
@@ -1930,11 +1975,11 @@ module jd_lane_array #(
       run_cycles <= run_cycles + 1;
       if (issue) begin
         tokens <= tokens + 1;
-      end else if (state == STATE_RUN) begin
-        if (ps_valid) begin
-          stall_pivot <= stall_pivot + 1;
-        end else if (scale_due) begin
+      end else if (state == STATE_RUN && cand_valid) begin
+        if (scale_due) begin
           stall_scale <= stall_scale + 1;
+        end else if (rewrite_slot || pivot_wait || c_inv_wait) begin
+          stall_pivot <= stall_pivot + 1;
         end else if (drain_wait) begin
           stall_drain <= stall_drain + 1;
         end else if (ws_block) begin

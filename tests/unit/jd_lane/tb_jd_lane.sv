@@ -23,6 +23,8 @@ module tb_jd_lane;
   logic        in_zero;
   logic        in_floor;
   logic        in_r12;
+  logic        in_hold_load;
+  logic        in_hold_use;
   logic [5:0]  in_shift;
   logic [2:0]  in_init_shift;
   logic [23:0] in_a;
@@ -52,6 +54,8 @@ module tb_jd_lane;
     .in_zero     (in_zero),
     .in_floor    (in_floor),
     .in_r12      (in_r12),
+    .in_hold_load (in_hold_load),
+    .in_hold_use (in_hold_use),
     .in_shift    (in_shift),
     .in_init_shift (in_init_shift),
     .in_a        (in_a),
@@ -81,6 +85,8 @@ module tb_jd_lane;
     bit          zero;
     bit          floor;
     bit          r12;
+    bit          hold_load;
+    bit          hold_use;
     bit [5:0]    shift;
     bit [2:0]    init_shift;
     bit [23:0]   a;
@@ -92,6 +98,7 @@ module tb_jd_lane;
   bit          expected_scaled [$];
   int          passed;
   int          failed;
+  int          holds;
 
   function automatic longint sext12(input bit [11:0] x);
     return longint'($signed(x));
@@ -164,11 +171,16 @@ module tb_jd_lane;
     int     scale_at [$];
     longint acc_re;
     longint acc_im;
+    longint held_re;
+    longint held_im;
+    int     hold_free;
     bit [31:0] rounded [TOKENS];
     for (int c = 0; c < TOKENS; c++) begin
       schedule[c] = '{default: 0};
     end
     cycle = 4;
+    hold_free = 0;
+    holds = 0;
     while (cycle < TOKENS - 80) begin
       int     terms;
       int     kind;
@@ -181,6 +193,7 @@ module tb_jd_lane;
       bit     opt_unit;
       bit     opt_zero;
       bit     opt_r12;
+      bit     use_hold;
       terms = $urandom_range(0, 7);
       kind = $urandom_range(0, 2);
       shift = $urandom_range(0, 30);
@@ -195,6 +208,7 @@ module tb_jd_lane;
       opt_unit = ($urandom_range(0, 7) == 0);
       opt_zero = ($urandom_range(0, 7) == 0);
       opt_r12 = ($urandom_range(0, 2) == 0);
+      use_hold = ($urandom_range(0, 3) == 0) && (cycle > hold_free);
       if (kind == 2 && terms == 0) begin
         kind = 0;
       end
@@ -225,6 +239,7 @@ module tb_jd_lane;
         schedule[cycle].unit = opt_unit;
         schedule[cycle].zero = opt_zero;
         schedule[cycle].r12 = opt_r12;
+        schedule[cycle].hold_load = use_hold;
         cycle++;
       end
       for (int t = 0; t < terms; t++) begin
@@ -245,6 +260,7 @@ module tb_jd_lane;
         schedule[cycle].unit = opt_unit;
         schedule[cycle].zero = opt_zero;
         schedule[cycle].r12 = opt_r12;
+        schedule[cycle].hold_load = use_hold && (t == terms - 1);
         schedule[cycle].a = 24'($urandom());
         schedule[cycle].b = $urandom();
         if ($urandom_range(0, 5) == 0) begin
@@ -252,6 +268,30 @@ module tb_jd_lane;
           schedule[cycle].b = 32'h80008000;
         end
         cycle++;
+      end
+      // Round the held group again later, among the tokens of later groups, and scale that pass
+      if (use_hold) begin
+        int at;
+        at = cycle + $urandom_range(0, 12);
+        while (schedule[at].valid || schedule[at + 4].valid) begin
+          at++;
+        end
+        schedule[at].valid = 1;
+        schedule[at].last = 1;
+        schedule[at].hold_use = 1;
+        schedule[at].r12 = 1;
+        schedule[at].shift = 6'($urandom_range(5, 12));
+        schedule[at + 4].valid = 1;
+        schedule[at + 4].scale = 1;
+        schedule[at + 4].product = 1;
+        schedule[at + 4].shift = 6'($urandom_range(8, 20));
+        schedule[at + 4].zero = ($urandom_range(0, 3) == 0);
+        schedule[at + 4].floor = ($urandom_range(0, 3) == 0);
+        schedule[at + 4].r12 = 1;
+        schedule[at + 4].b = {16'd0, 16'($urandom())};
+        hold_free = at;
+        holds++;
+        use_scale = 0;
       end
       // Scale pass exactly four cycles after the last term
       if (use_scale && !schedule[cycle + 3].valid) begin
@@ -332,6 +372,18 @@ module tb_jd_lane;
       end
       acc_re = start_re + pr;
       acc_im = start_im + pi;
+      if (tk.hold_load) begin
+        held_re = acc_re;
+        held_im = acc_im;
+      end
+      if (tk.hold_use) begin
+        bit [31:0] result;
+        result = {round_reference(held_im, tk.shift, 1), round_reference(held_re, tk.shift, 1)};
+        expected.push_back(result);
+        expected_scaled.push_back(0);
+        rounded[c] = result;
+        continue;
+      end
       if (tk.last) begin
         bit [31:0] result;
         result = finish_reference(round_reference(acc_re, tk.shift, tk.r12), round_reference(acc_im, tk.shift, tk.r12),
@@ -357,8 +409,10 @@ module tb_jd_lane;
     noise = 16'd700;
     rst_n = 1'b0;
     in_valid = 1'b0;
+    in_hold_load = 1'b0;
+    in_hold_use = 1'b0;
     build_schedule();
-    $display("jd_lane: %0d results expected", expected.size());
+    $display("jd_lane: %0d results expected, %0d of them from held groups", expected.size(), holds);
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     for (int c = 0; c < TOKENS; c++) begin
@@ -378,6 +432,8 @@ module tb_jd_lane;
       in_unit = schedule[c].unit;
       in_zero = schedule[c].zero;
       in_r12 = schedule[c].r12;
+      in_hold_load = schedule[c].hold_load;
+      in_hold_use = schedule[c].hold_use;
       in_shift = schedule[c].shift;
       in_init_shift = schedule[c].init_shift;
       in_a = schedule[c].a;
