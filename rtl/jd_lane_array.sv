@@ -338,7 +338,6 @@ module jd_lane_array #(
   logic [8:0]              c_a_word;
   logic [8:0]              c_x_word;
   logic [BANKS-1:0]        c_banks;
-  logic                    c_reads_row;
   logic                    c_result;
   logic                    c_row_end;
   logic                    c_inv_shift;
@@ -704,45 +703,71 @@ module jd_lane_array #(
     end
   end
 
-  // Results of earlier rows still to be written
-  // The last term of a segment that ends at r reads row r-1 of the op's own output.
-  logic       cand_reads_row;
-  logic       cand_result;
-  logic [3:0] older_results;
-  logic [3:0] row_results;
-  logic [3:0] older_next;
-  logic [3:0] row_next;
+  // Results of earlier rows still to be written, by group
+  // The last term of a segment that ends at r reads row r-1 of the op's own output. Its b operand is columns 4g
+  // to 4g+3 of that row (G, F or HT), and in chol its a operand is G[r-1][r] from the row-major copy, column r.
+  // solve and inverse take a from the chol before them, which has landed. So the term waits for the earlier
+  // rows of group g, and in an op with pivot also of group r/4. Earlier terms read rows below r-1, which the
+  // last terms of row r-1 in the same groups waited for.
+  logic            cand_reads_row;
+  logic            cand_result;
+  logic [3:0]      cand_wait_groups;
+  logic [3:0]      c_wait_groups;
+  logic [3:0][3:0] older_results;
+  logic [3:0][1:0] row_results;
+  logic [3:0][3:0] older_next;
+  logic [3:0][1:0] row_next;
+  logic [3:0]      older_busy;
+  logic [1:0][1:0] wq_grp;
 
   assign cand_reads_row = fields.drain & (phase == PHASE_TERM) & (fields.sg_hi_kind[seg_index] == 2'd1) &
                           ((term + 7'd1) == cur_hi[seg_index]);
   assign cand_result = cand_last & (fields.pair | fields.rowd);
 
   always_comb begin
+    cand_wait_groups = 4'd0;
+    if (cand_reads_row) begin
+      cand_wait_groups[grp] = 1'b1;
+      if (fields.pivot) begin
+        cand_wait_groups[diag_grp] = 1'b1;
+      end
+    end
+  end
+
+  // Count results by group, those of the current row apart
+  // The results of one group land in row order, since each row's term waits for the group's earlier rows.
+  always_comb begin
     older_next = older_results;
     row_next = row_results;
     if (issue && c_result) begin
-      row_next = row_next + 4'd1;
+      row_next[cand.grp] = row_next[cand.grp] + 2'd1;
     end
     if (wq_pop) begin
-      if (older_next != 4'd0) begin
-        older_next = older_next - 4'd1;
+      if (older_next[wq_grp[0]] != 4'd0) begin
+        older_next[wq_grp[0]] = older_next[wq_grp[0]] - 4'd1;
       end else begin
-        row_next = row_next - 4'd1;
+        row_next[wq_grp[0]] = row_next[wq_grp[0]] - 2'd1;
       end
     end
     if (issue && c_row_end) begin
-      older_next = older_next + row_next;
-      row_next = 4'd0;
+      for (int g = 0; g < 4; g++) begin
+        older_next[g] = older_next[g] + {2'd0, row_next[g]};
+      end
+      row_next = '0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older_results <= 4'd0;
-      row_results <= 4'd0;
+      older_results <= '0;
+      row_results <= '0;
+      older_busy <= 4'd0;
     end else begin
       older_results <= older_next;
       row_results <= row_next;
+      for (int g = 0; g < 4; g++) begin
+        older_busy[g] <= (older_next[g] != 4'd0);
+      end
     end
   end
 
@@ -776,7 +801,7 @@ module jd_lane_array #(
   assign conflict = |(c_banks & wr_hit);
   assign in_flight = |tag_valid;
   assign all_idle = ~in_flight & ~wq_valid[0] & ~wq_valid[1] & ~ps_valid & ~(|chain_valid) & ~rsqrt_busy;
-  assign drain_wait = c_reads_row & (older_results != 4'd0);
+  assign drain_wait = |(older_busy & c_wait_groups);
   assign ws_block = c_result & (ws_count != 2'd0);
   assign issue_scale = (state == STATE_RUN || state == STATE_FLUSH) & scale_due;
   assign rewrite_slot = rewrite_ready & (ws_count == 2'd0);
@@ -1242,7 +1267,7 @@ module jd_lane_array #(
       c_a_word <= a_word;
       c_x_word <= x_word;
       c_banks <= cand_banks;
-      c_reads_row <= cand_reads_row;
+      c_wait_groups <= cand_wait_groups;
       c_result <= cand_result;
       c_row_end <= group_end & ~grp_more;
       c_inv_shift <= fields.scale & ~cand_pivot & ~cand_copy;
@@ -1705,6 +1730,7 @@ module jd_lane_array #(
       wq_paddr[0] <= res_paddr;
       wq_z[0] <= physical(fields.rowd_bank);
       wq_zaddr[0] <= res_zaddr;
+      wq_grp[0] <= result.grp;
     end else begin
       wq_data[0] <= wq_data[1];
       wq_x[0] <= wq_x[1];
@@ -1712,6 +1738,7 @@ module jd_lane_array #(
       wq_paddr[0] <= wq_paddr[1];
       wq_z[0] <= wq_z[1];
       wq_zaddr[0] <= wq_zaddr[1];
+      wq_grp[0] <= wq_grp[1];
     end
   end
 
@@ -1722,6 +1749,7 @@ module jd_lane_array #(
     wq_paddr[1] <= res_paddr;
     wq_z[1] <= physical(fields.rowd_bank);
     wq_zaddr[1] <= res_zaddr;
+    wq_grp[1] <= result.grp;
   end
 
   // Schedule the scale pass of a group
@@ -2083,6 +2111,34 @@ module jd_lane_array #(
     if (rst_n && state != STATE_IDLE) begin
       assert (fields == table_fields)
       else $error("jd_lane_array: op %0d runs with the fields of another op", op);
+    end
+  end
+
+  // Check the result counts and that each group's results of a drain op land in row order
+  logic [3:0]      pushed_any;
+  logic [3:0][6:0] pushed_row;
+
+  always @(posedge clk) begin
+    if (!rst_n || state == STATE_OPEN) begin
+      pushed_any <= 4'd0;
+    end else begin
+      if (wq_push && fields.drain) begin
+        assert (!pushed_any[result.grp] || result.row > pushed_row[result.grp])
+        else $error("jd_lane_array: op %0d writes row %0d of group %0d after row %0d", op, result.row, result.grp,
+                    pushed_row[result.grp]);
+        pushed_any[result.grp] <= 1'b1;
+        pushed_row[result.grp] <= result.row;
+      end
+      for (int g = 0; g < 4; g++) begin
+        assert (older_results[g] != 4'd15)
+        else $error("jd_lane_array: result count of group %0d at its limit in op %0d", g, op);
+        assert (!(issue && c_result && cand.grp == 2'(g) && row_results[g] == 2'd3))
+        else $error("jd_lane_array: more than three results of group %0d in one row of op %0d", g, op);
+      end
+      if (wq_pop) begin
+        assert (older_results[wq_grp[0]] != 4'd0 || row_results[wq_grp[0]] != 2'd0)
+        else $error("jd_lane_array: write of group %0d in op %0d that no result counted", wq_grp[0], op);
+      end
     end
   end
 
