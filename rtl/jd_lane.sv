@@ -31,7 +31,6 @@ module jd_lane (
   input  logic [11:0] floor_w,
   output logic        out_valid,
   output logic [31:0] out_value,
-  output logic [39:0] total_re,
   output logic [15:0] rounded_re
 );
 
@@ -431,7 +430,6 @@ module jd_lane (
     f_im <= next_im;
   end
 
-  assign total_re = f_re;
   assign rounded_re = r_re;
 
   // Round stage: shift is the right shift plus one, so a left shift by one is 0

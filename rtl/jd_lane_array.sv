@@ -10,6 +10,7 @@ module jd_lane_array #(
   input  logic             smp_buf,
   input  logic [15:0]      code_mask,
   input  logic [15:0]      noise,
+  input  logic [4:0]       slot_nsh,
   input  logic             fb_free,
   output logic             busy,
   output logic             done,
@@ -60,7 +61,6 @@ module jd_lane_array #(
   localparam logic [1:0] INIT_MEM = 2'd2;
 
   localparam logic [1:0] FMT_SMP8 = 2'd1;
-  localparam logic [1:0] FMT_SELF = 2'd2;
 
   localparam logic [1:0] PHASE_INIT = 2'd0;
   localparam logic [1:0] PHASE_TERM = 2'd1;
@@ -92,7 +92,6 @@ module jd_lane_array #(
     logic            pivot;
     logic            scale;
     logic            lzero;
-    logic            norm;
     logic            r12;
     logic            drain;
     logic            pair;
@@ -165,7 +164,6 @@ module jd_lane_array #(
   logic [15:0]      c_floor;
   logic [11:0]      c_floor_w;
   logic [5:0]       c_scale_shift;
-  logic [5:0]       c_nsh_bits;
   logic [3:0]       c_step_cap;
   logic [3:0]       c_converged_lsb;
   logic [95:0]      op_label;
@@ -192,7 +190,7 @@ module jd_lane_array #(
     .op_pivot        (table_fields.pivot),
     .op_scale        (table_fields.scale),
     .op_lzero        (table_fields.lzero),
-    .op_norm         (table_fields.norm),
+    .op_norm         (),
     .op_r12          (table_fields.r12),
     .op_drain        (table_fields.drain),
     .op_pair         (table_fields.pair),
@@ -259,7 +257,7 @@ module jd_lane_array #(
     .c_floor         (c_floor),
     .c_floor_w       (c_floor_w),
     .c_scale_shift   (c_scale_shift),
-    .c_nsh_bits      (c_nsh_bits),
+    .c_nsh_bits      (),
     .c_step_cap      (c_step_cap),
     .c_converged_lsb (c_converged_lsb),
     .op_label        (op_label)
@@ -572,7 +570,7 @@ module jd_lane_array #(
   assign cand_product = (phase == PHASE_TERM) & ~cand_copy;
   assign cand_write = cand_last & (fields.pair | fields.rowd) & ~fields.scale;
   assign cand_pivot = cand_last & fields.pivot & (grp == diag_grp);
-  assign cand_a_en = (phase == PHASE_TERM) & (sa_fmt != FMT_SELF) & ~cand_cached;
+  assign cand_a_en = (phase == PHASE_TERM) & ~cand_cached;
   assign cand_x_en = (phase == PHASE_INIT) | ((phase == PHASE_TERM) & ~cand_copy);
 
   always_comb begin
@@ -879,7 +877,7 @@ module jd_lane_array #(
     .op_pivot        (upcoming.pivot),
     .op_scale        (upcoming.scale),
     .op_lzero        (upcoming.lzero),
-    .op_norm         (upcoming.norm),
+    .op_norm         (),
     .op_r12          (upcoming.r12),
     .op_drain        (upcoming.drain),
     .op_pair         (upcoming.pair),
@@ -1121,7 +1119,6 @@ module jd_lane_array #(
     logic        conj_a;
     logic        conj_b;
     logic        subtract;
-    logic        self_a;
     logic [3:0]  noise;
     logic [3:0]  unit;
     logic [3:0]  zero;
@@ -1140,7 +1137,6 @@ module jd_lane_array #(
     logic        write;
     logic        pivot;
     logic        hold_use;
-    logic        norm;
     logic [6:0]  row;
     logic [1:0]  grp;
     logic [4:0]  blk;
@@ -1201,10 +1197,9 @@ module jd_lane_array #(
     fresh.init_copy = cand_column & ~cand_cached;
     fresh.cached = cand_cached;
     fresh.last = cand_last;
-    fresh.conj_a = sa_conj | (sa_fmt == FMT_SELF);
+    fresh.conj_a = sa_conj;
     fresh.conj_b = sb_conj;
     fresh.subtract = sg_sub;
-    fresh.self_a = (sa_fmt == FMT_SELF);
     fresh.init_one = {4{first_in_group & (fields.init == INIT_IDENT)}} & lane_diag;
     fresh.noise = {4{fields.noise}} & lane_diag;
     fresh.unit = {4{fields.unit & ~code_mask[row[3:0]]}} & lane_diag;
@@ -1233,7 +1228,6 @@ module jd_lane_array #(
     fresh.y_bank = cand_copy ? a_phys : y_phys;
     fresh.write = cand_write;
     fresh.pivot = cand_pivot;
-    fresh.norm = cand_last & fields.norm;
     fresh.row = cand_column ? {row[5:0], term[2]} : row;
     fresh.grp = grp;
     fresh.blk = blk;
@@ -1396,7 +1390,6 @@ module jd_lane_array #(
   logic                  sel_inv;
   logic                  sel_copy;
   logic                  sel_cache;
-  logic                  sel_self;
   logic [15:0]           inv_operand;
   token_t                stage;
 
@@ -1411,13 +1404,11 @@ module jd_lane_array #(
       sel_inv <= 1'b0;
       sel_copy <= 1'b0;
       sel_cache <= 1'b0;
-      sel_self <= 1'b0;
     end else begin
       stage <= pipe_3;
       sel_inv <= pipe_3.valid & pipe_3.scale;
       sel_copy <= pipe_3.valid & pipe_3.init_copy;
       sel_cache <= pipe_3.valid & pipe_3.cached;
-      sel_self <= pipe_3.valid & pipe_3.self_a;
       for (int b = 0; b < BANKS; b++) begin
         sel_low[b] <= VALUE_BANKS[b] & pipe_3.valid & pipe_3.a_en & ~pipe_3.a_smp & (pipe_3.a_bank == 4'(b)) &
                       ~pipe_3.a_part[0];
@@ -1497,7 +1488,7 @@ module jd_lane_array #(
         word = copy_cache[l];
       end
       lane_b[l] = word;
-      lane_a[l] = a_common | ({24{sel_self}} & {word[31:20], word[15:4]});
+      lane_a[l] = a_common;
     end
   end
 
@@ -1521,7 +1512,6 @@ module jd_lane_array #(
   // Lanes
   logic [3:0]        out_valid;
   logic [3:0][31:0]  out_value;
-  logic [3:0][39:0]  total_re;
   logic [3:0][15:0]  rounded_re;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
@@ -1556,7 +1546,6 @@ module jd_lane_array #(
       .floor_w       (c_floor_w),
       .out_valid     (out_valid[l]),
       .out_value     (out_value[l]),
-      .total_re      (total_re[l]),
       .rounded_re    (rounded_re[l])
     );
   end
@@ -1566,7 +1555,6 @@ module jd_lane_array #(
     logic        valid;
     logic        write;
     logic        pivot;
-    logic        norm;
     logic [6:0]  row;
     logic [1:0]  grp;
     logic [4:0]  blk;
@@ -1586,7 +1574,7 @@ module jd_lane_array #(
       tag_8 <= '0;
       tag_9 <= '0;
     end else begin
-      tag_5 <= {stage.valid, stage.write, stage.pivot, stage.norm, stage.row, stage.grp, stage.blk};
+      tag_5 <= {stage.valid, stage.write, stage.pivot, stage.row, stage.grp, stage.blk};
       tag_6 <= tag_5;
       tag_7 <= tag_6;
       tag_8 <= tag_7;
@@ -1598,23 +1586,8 @@ module jd_lane_array #(
                       pipe_2.valid, pipe_1.valid};
 
   tag_t result;
-  tag_t total;
 
   assign result = tag_9;
-  assign total = tag_7;
-
-  // Accumulate the norm bits
-  logic [39:0] norm_bits;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      norm_bits <= '0;
-    end else if (state == STATE_OPEN && fields.norm) begin
-      norm_bits <= '0;
-    end else if (total.valid && total.norm) begin
-      norm_bits <= norm_bits | total_re[0] | total_re[1] | total_re[2] | total_re[3];
-    end
-  end
 
   // Destination addresses of a result
   logic [8:0]  res_paddr;
@@ -1902,48 +1875,7 @@ module jd_lane_array #(
     end
   end
 
-  // Close an operation
-  // Find the bit length of the largest diagonal by halves, then NSH = max(1, length - NSH_BITS).
-  logic [63:0] norm_search;
-  logic [5:0]  norm_msb;
-  logic [6:0]  norm_length;
-  logic [6:0]  norm_excess;
-  logic [4:0]  norm_shift;
-
-  always_comb begin
-    norm_search = {24'd0, norm_bits};
-    norm_msb = 6'd0;
-    if (|norm_search[63:32]) begin
-      norm_msb[5] = 1'b1;
-      norm_search = norm_search >> 32;
-    end
-    if (|norm_search[31:16]) begin
-      norm_msb[4] = 1'b1;
-      norm_search = norm_search >> 16;
-    end
-    if (|norm_search[15:8]) begin
-      norm_msb[3] = 1'b1;
-      norm_search = norm_search >> 8;
-    end
-    if (|norm_search[7:4]) begin
-      norm_msb[2] = 1'b1;
-      norm_search = norm_search >> 4;
-    end
-    if (|norm_search[3:2]) begin
-      norm_msb[1] = 1'b1;
-      norm_search = norm_search >> 2;
-    end
-    if (norm_search[1]) begin
-      norm_msb[0] = 1'b1;
-    end
-    norm_length = (norm_bits == '0) ? 7'd0 : {1'b0, norm_msb} + 7'd1;
-    norm_excess = norm_length - {1'b0, c_nsh_bits};
-    norm_shift = 5'd1;
-    if (norm_length > {1'b0, c_nsh_bits} + 7'd1) begin
-      norm_shift = norm_excess[4:0];
-    end
-  end
-
+  // Take the slot's NSH at start, count steps and mark the ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nsh_value <= 5'd0;
@@ -1954,13 +1886,10 @@ module jd_lane_array #(
       done <= 1'b0;
       field_done <= 1'b0;
       if (start && state == STATE_IDLE) begin
-        nsh_value <= 5'd0;
+        nsh_value <= slot_nsh;
         steps <= 4'd0;
       end
       if (closing) begin
-        if (fields.norm) begin
-          nsh_value <= norm_shift;
-        end
         if (fields.step_end) begin
           steps <= steps + 4'd1;
         end
@@ -2099,10 +2028,6 @@ module jd_lane_array #(
     if (rst_n && wq_push && fields.rowd) begin
       assert ({1'b0, res_zaddr} >= rz_lo && {1'b0, res_zaddr} + 10'd1 < rz_hi)
       else $error("jd_lane_array: op %0d row word %0d outside [%0d, %0d)", op, res_zaddr, rz_lo, rz_hi);
-    end
-    if (rst_n && total.valid && total.norm) begin
-      assert (!total_re[0][39] && !total_re[1][39] && !total_re[2][39] && !total_re[3][39])
-      else $error("jd_lane_array: negative norm term in op %0d", op);
     end
   end
 

@@ -32,7 +32,6 @@ module tb_jd_lane;
   logic [15:0] noise;
   logic        out_valid;
   logic [31:0] out_value;
-  logic [39:0] total_re;
 
   jd_lane dut (
     .clk         (clk),
@@ -64,8 +63,7 @@ module tb_jd_lane;
     .one         (ONE),
     .floor_w     (FLOOR_W),
     .out_valid   (out_valid),
-    .out_value   (out_value),
-    .total_re    (total_re)
+    .out_value   (out_value)
   );
 
   // Token schedule, one entry per cycle

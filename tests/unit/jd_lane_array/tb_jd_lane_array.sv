@@ -10,6 +10,7 @@ module tb_jd_lane_array;
   logic             smp_buf;
   logic [15:0]      code_mask;
   logic [15:0]      noise;
+  logic [4:0]       slot_nsh;
   logic             fb_free;
   logic             busy;
   logic             done;
@@ -36,6 +37,7 @@ module tb_jd_lane_array;
     .smp_buf     (smp_buf),
     .code_mask   (code_mask),
     .noise       (noise),
+    .slot_nsh    (slot_nsh),
     .fb_free     (fb_free),
     .busy        (busy),
     .done        (done),
@@ -180,6 +182,7 @@ module tb_jd_lane_array;
     noise = 16'(load);
     smp_buf = 1'(buffer);
     want_nsh = 5'(shift_value);
+    slot_nsh = want_nsh;
     want_pivots = 16'(pivots);
     want_steps = 4'(step_count);
     file = $fopen({dir, "/expect.txt"}, "r");
@@ -406,6 +409,9 @@ module tb_jd_lane_array;
     op_start = cycle;
     @(negedge clk);
     start = 1'b0;
+
+    // Change the slot's NSH after start, which the lane array must have latched
+    slot_nsh = ~want_nsh;
     fork
       begin
         wait (done);
