@@ -49,6 +49,7 @@ module jd_response_builder (
   localparam logic signed [WIDTH-1:0] MIN_VALUE = -2048;
   localparam int ENERGY = 29;
   localparam int SQUARE = 23;
+  localparam int NSH_BASE = 15;
 
   typedef enum logic [1:0] {
     SEEK,
@@ -126,10 +127,9 @@ module jd_response_builder (
   logic [ENERGY-1:0] energy_add_x;
   logic [ENERGY-1:0] energy_add_y;
   logic [ENERGY-1:0] energy_next;
-  logic            energy_done;
   logic [ENERGY-1:0] energy;
-  logic [ENERGY-1:0] energy_max;
-  logic            max_done;
+  logic [ENERGY-1:NSH_BASE] energy_bits;
+  logic [ENERGY-1:NSH_BASE] energy_bits_next;
   logic            draining;
 
   // Round to 12 significant bits
@@ -567,17 +567,6 @@ module jd_response_builder (
     end
   end
 
-  // Sum each code's energy and keep the largest
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      energy_done <= 1'b0;
-      max_done <= 1'b0;
-    end else begin
-      energy_done <= square_valid & square_last;
-      max_done <= energy_done;
-    end
-  end
-
   // Add the square's two rows to the running sum
   // The adder is a module of its own, so that synthesis keeps its prefix carry network.
   assign energy_start = square_first ? '0 : energy;
@@ -598,24 +587,30 @@ module jd_response_builder (
     if (square_valid) begin
       energy <= energy_next;
     end
-    if (hdr_accept) begin
-      energy_max <= '0;
-    end else if (energy_done & (state == LOAD) & (energy > energy_max)) begin
-      energy_max <= energy;
-    end
   end
 
-  // Derive the correlation shift
-  // NSH = max(1, bitlength(largest energy) - 14), and a set with every code masked gives 1.
+  // Derive NSH from the largest energy
+  // NSH = max(1, bitlength(largest energy) - 14). The bit length of the largest of several values is that of
+  // their OR, so no comparison is needed, and only bits 15 and up move NSH above 1.
+  assign energy_bits_next = energy_bits | energy_next[ENERGY-1:NSH_BASE];
+
   always_ff @(posedge clk) begin
-    nsh <= 5'd1;
-    for (int bit_index = 15; bit_index < ENERGY; bit_index++) begin
-      if (energy_max[bit_index]) begin
-        nsh <= 5'(bit_index - 13);
+    if (hdr_accept) begin
+      energy_bits <= '0;
+      nsh <= 5'd1;
+    end else if (square_valid & square_last & (state == LOAD)) begin
+      energy_bits <= energy_bits_next;
+      nsh <= 5'd1;
+      for (int bit_index = NSH_BASE; bit_index < ENERGY; bit_index++) begin
+        if (energy_bits_next[bit_index]) begin
+          nsh <= 5'(bit_index - 13);
+        end
       end
     end
   end
 
-  assign draining = block_done | value_busy | square_valid | energy_done | max_done;
+  // Hold the end of the build until every write has been issued
+  // The last square of the last active code sets NSH at the edge that ends the build.
+  assign draining = block_done | value_busy | (square_valid & ~square_last);
 
 endmodule

@@ -165,6 +165,9 @@ module suleja_jd #(
   );
 
   // Response builder
+  // The builder's NSH holds from the end of a build to the next accepted header. The scheduler accepts a
+  // header only once the slot before has left the feedback unit, so the lane array has latched the NSH of
+  // that slot at its start.
   logic        builder_en;
   logic [8:0]  builder_addr;
   logic [63:0] builder_wdata;
@@ -319,6 +322,7 @@ module suleja_jd #(
     .smp_buf     (lane_smp_buf),
     .code_mask   (lane_code_mask),
     .noise       (lane_noise),
+    .slot_nsh    (build_nsh),
     .fb_free     (fb_free),
     .busy        (lane_busy),
     .done        (lane_done),
@@ -586,5 +590,19 @@ module suleja_jd #(
     .req_wdata (bank_wdata[9]),
     .rd_data   (bank_rdata[9])
   );
+
+`ifndef SYNTHESIS
+  // Check that nothing else uses the generator banks while the builder owns them
+  always @(posedge core_clk) begin
+    if (core_reset_n && own_rsp_builder) begin
+      assert (!lane_en[BANK_GEN0] && !lane_en[BANK_GEN0 + 1] && !feedback_gen_en)
+      else $error("suleja_jd: generator bank requested by another unit while the builder owns it");
+    end
+    if (core_reset_n && builder_gen_en != 2'b00) begin
+      assert (own_rsp_builder)
+      else $error("suleja_jd: builder write to gen0 or gen1 outside its ownership");
+    end
+  end
+`endif
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Expected response buffers from the reference model
+# Expected response buffers, pair copy and NSH from the reference model
 
 import os
 import sys
@@ -59,9 +59,12 @@ def main():
         for mask, scramble, chunk in read_sets(case):
             data = [int(fields[2], 16) for fields in chunk]
             expected = jd_model.build_responses(data, mask, scramble)
+            a_x, a_y = jd_model.pair_copy(expected)
             lines.append(f"set {mask:04x} {scramble:08x}")
             lines += [" ".join(fields) for fields in chunk]
             lines += [f"{word & 0xFFFFFFFFFFFFFFFF:016x}" for word in expected]
+            lines.append(f"nsh {jd_model.response_nsh(expected)}")
+            lines += [f"{word & 0xFFFFFFFFFFFFFFFF:016x}" for word in a_x + a_y]
             count += 1
             print(f"{case}: set {count} with code mask {mask:04x}")
     lines.append("end")

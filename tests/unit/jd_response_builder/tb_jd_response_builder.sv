@@ -87,6 +87,10 @@ module tb_jd_response_builder;
   logic [4:0]  end_nsh;
   int          expect_nsh;
   int          nsh_checks;
+  logic [63:0] model_pairs [2][256];
+  int          model_nsh;
+  bit          model_due;
+  int          model_checks;
   int          good_builds;
   string       set_name;
   int          mid_writes;
@@ -391,6 +395,20 @@ module tb_jd_response_builder;
     check(end_nsh == 5'(expect_nsh), $sformatf("%s: NSH %0d at the end of the build, expected %0d", set_name, end_nsh,
           expect_nsh));
     check(nsh == 5'(expect_nsh), $sformatf("%s: NSH %0d after the build, expected %0d", set_name, nsh, expect_nsh));
+    if (model_due) begin
+      wrong = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int word = 0; word < 256; word++) begin
+          if (gen_mem[bank][word] !== model_pairs[bank][word]) begin
+            wrong++;
+          end
+        end
+      end
+      check(wrong == 0, $sformatf("%s: %0d generator bank words differ from the model's pair copy", set_name, wrong));
+      check(end_nsh == 5'(model_nsh), $sformatf("%s: NSH %0d, the model's %0d", set_name, end_nsh, model_nsh));
+      model_due = 1'b0;
+      model_checks++;
+    end
     nsh_checks++;
   endtask
 
@@ -519,12 +537,17 @@ module tb_jd_response_builder;
       for (int w = 0; w < 512; w++) begin
         fields += $fscanf(file, "%h", expect_rsp[w]);
       end
-      if (fields != 2 + 3 * SET_WORDS + 512) begin
+      fields += $fscanf(file, "%s %d", keyword, model_nsh);
+      for (int w = 0; w < 512; w++) begin
+        fields += $fscanf(file, "%h", model_pairs[w / 256][w % 256]);
+      end
+      if (fields != 4 + 3 * SET_WORDS + 1024 || keyword != "nsh") begin
         check(1'b0, $sformatf("model set %0d is malformed", sets));
         break;
       end
       sets++;
       set_name = $sformatf("model set %0d, mask %04h", sets, mask);
+      model_due = 1'b1;
       plan_accept = 1'b1;
       plan_buf = 1'(sets);
       plan_mask = mask;
@@ -544,6 +567,8 @@ module tb_jd_response_builder;
     end
     $fclose(file);
     check(sets > 0, "model file holds sets");
+    check(model_checks == sets, $sformatf("pair copy and NSH of the model checked in %0d of %0d sets", model_checks,
+          sets));
   endtask
 
   initial begin
@@ -572,6 +597,8 @@ module tb_jd_response_builder;
     gen_stray = 0;
     gen_bad_request = 0;
     nsh_checks = 0;
+    model_due = 1'b0;
+    model_checks = 0;
     good_builds = 0;
     repeat (5) @(posedge clk);
     @(negedge clk);

@@ -679,9 +679,7 @@ module tb_jd_scheduler;
     expect_done(8'd5, 16'hffff);
     finish("full load", 30000);
     $display("full load: lane start %0d cycles after the last estimate word", start_delay);
-    // The builder's last block ends about 70 cycles after the last word, and its pair-layout writes and
-    // the energy sum take 10 cycles more before the build ends.
-    check(start_delay < 90, "lane start soon after the last word");
+    check(start_delay < 80, "lane start soon after the last word");
     commit(16'h0003, 8'd6);
 
     // A header ahead of its samples waits
