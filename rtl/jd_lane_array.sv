@@ -357,6 +357,51 @@ module jd_lane_array #(
   logic [2:0]              rsqrt_expo;
   logic [3:0]              pivot_row;
 
+  // Token pipeline from issue to the operand stage
+  typedef struct packed {
+    logic        valid;
+    logic        product;
+    logic        first;
+    logic [3:0]  lane_first;
+    logic [3:0]  init_one;
+    logic        init_mem;
+    logic        init_copy;
+    logic        cached;
+    logic        last;
+    logic        scale;
+    logic        conj_a;
+    logic        conj_b;
+    logic        subtract;
+    logic [3:0]  noise;
+    logic [3:0]  unit;
+    logic [3:0]  zero;
+    logic [3:0]  floor;
+    logic        r12;
+    logic [5:0]  shift;
+    logic [2:0]  init_shift;
+    logic        a_en;
+    logic        a_smp;
+    logic [3:0]  a_bank;
+    logic [1:0]  a_part;
+    logic        x_en;
+    logic        x_rd;
+    logic [3:0]  x_bank;
+    logic [3:0]  y_bank;
+    logic        write;
+    logic        pivot;
+    logic        hold_use;
+    logic [6:0]  row;
+    logic [1:0]  grp;
+    logic [4:0]  blk;
+  } token_t;
+
+  token_t tok;
+  token_t fresh;
+  token_t cand;
+  token_t pipe_1;
+  token_t pipe_2;
+  token_t pipe_3;
+
   assign seg = (phase == PHASE_TERM) ? seg_cur : 2'd0;
 
   // Index the three segments
@@ -1103,51 +1148,6 @@ module jd_lane_array #(
       open_phase = PHASE_EMPTY;
     end
   end
-
-  // Token pipeline from issue to the operand stage
-  typedef struct packed {
-    logic        valid;
-    logic        product;
-    logic        first;
-    logic [3:0]  lane_first;
-    logic [3:0]  init_one;
-    logic        init_mem;
-    logic        init_copy;
-    logic        cached;
-    logic        last;
-    logic        scale;
-    logic        conj_a;
-    logic        conj_b;
-    logic        subtract;
-    logic [3:0]  noise;
-    logic [3:0]  unit;
-    logic [3:0]  zero;
-    logic [3:0]  floor;
-    logic        r12;
-    logic [5:0]  shift;
-    logic [2:0]  init_shift;
-    logic        a_en;
-    logic        a_smp;
-    logic [3:0]  a_bank;
-    logic [1:0]  a_part;
-    logic        x_en;
-    logic        x_rd;
-    logic [3:0]  x_bank;
-    logic [3:0]  y_bank;
-    logic        write;
-    logic        pivot;
-    logic        hold_use;
-    logic [6:0]  row;
-    logic [1:0]  grp;
-    logic [4:0]  blk;
-  } token_t;
-
-  token_t tok;
-  token_t fresh;
-  token_t cand;
-  token_t pipe_1;
-  token_t pipe_2;
-  token_t pipe_3;
 
   logic [5:0] wb_shift;
   logic [4:0] nsh_add;
