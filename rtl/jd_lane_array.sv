@@ -758,8 +758,6 @@ module jd_lane_array #(
   logic [3:0]      c_wait_groups;
   logic [3:0][3:0] older_results;
   logic [3:0][1:0] row_results;
-  logic [3:0][3:0] older_next;
-  logic [3:0][1:0] row_next;
   logic [3:0]      older_busy;
   logic [1:0][1:0] wq_grp;
 
@@ -779,24 +777,36 @@ module jd_lane_array #(
 
   // Count results by group, those of the current row apart
   // The results of one group land in row order, since each row's term waits for the group's earlier rows.
+  // Both outcomes of issue are formed ahead, so that issue only selects the next counts and busy flags.
+  logic [3:0][3:0] older_popped;
+  logic [3:0][1:0] row_popped;
+  logic [3:0][3:0] older_issued;
+  logic [3:0][1:0] row_issued;
+  logic [3:0]      busy_popped;
+  logic [3:0]      busy_issued;
+
   always_comb begin
-    older_next = older_results;
-    row_next = row_results;
-    if (issue && c_result) begin
-      row_next[cand.grp] = row_next[cand.grp] + 2'd1;
-    end
-    if (wq_pop) begin
-      if (older_next[wq_grp[0]] != 4'd0) begin
-        older_next[wq_grp[0]] = older_next[wq_grp[0]] - 4'd1;
-      end else begin
-        row_next[wq_grp[0]] = row_next[wq_grp[0]] - 2'd1;
+    for (int g = 0; g < 4; g++) begin
+      older_popped[g] = older_results[g];
+      row_popped[g] = row_results[g];
+      if (wq_pop && wq_grp[0] == 2'(g)) begin
+        if (older_results[g] != 4'd0) begin
+          older_popped[g] = older_results[g] - 4'd1;
+        end else begin
+          row_popped[g] = row_results[g] - 2'd1;
+        end
       end
-    end
-    if (issue && c_row_end) begin
-      for (int g = 0; g < 4; g++) begin
-        older_next[g] = older_next[g] + {2'd0, row_next[g]};
+      row_issued[g] = row_popped[g];
+      if (c_result && cand.grp == 2'(g)) begin
+        row_issued[g] = row_popped[g] + 2'd1;
       end
-      row_next = '0;
+      older_issued[g] = older_popped[g];
+      if (c_row_end) begin
+        older_issued[g] = older_popped[g] + {2'd0, row_issued[g]};
+        row_issued[g] = 2'd0;
+      end
+      busy_popped[g] = (older_popped[g] != 4'd0);
+      busy_issued[g] = (older_issued[g] != 4'd0);
     end
   end
 
@@ -805,12 +815,14 @@ module jd_lane_array #(
       older_results <= '0;
       row_results <= '0;
       older_busy <= 4'd0;
+    end else if (issue) begin
+      older_results <= older_issued;
+      row_results <= row_issued;
+      older_busy <= busy_issued;
     end else begin
-      older_results <= older_next;
-      row_results <= row_next;
-      for (int g = 0; g < 4; g++) begin
-        older_busy[g] <= (older_next[g] != 4'd0);
-      end
+      older_results <= older_popped;
+      row_results <= row_popped;
+      older_busy <= busy_popped;
     end
   end
 
