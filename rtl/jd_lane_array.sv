@@ -326,7 +326,6 @@ module jd_lane_array #(
   logic [15:0]             inv_valid;
   logic [15:0][10:0]       inv_mant;
   logic [15:0][2:0]        inv_expo;
-  logic [15:0]             inv_floor;
   logic                    converged;
 
   // Signals used ahead of their logic
@@ -352,9 +351,10 @@ module jd_lane_array #(
   logic [1:0]              open_high;
   logic [3:0][31:0]        copy_cache;
   logic                    wq_pop;
-  logic                    rsqrt_due;
+  logic                    rsqrt_start;
   logic                    rsqrt_ready;
   logic [2:0]              rsqrt_expo;
+  logic                    rsqrt_floored;
   logic [3:0]              pivot_row;
 
   // Token pipeline from issue to the operand stage
@@ -659,7 +659,7 @@ module jd_lane_array #(
   // Pivot group waiting for INV, and scale passes four cycles after their group
   // The scale pass reads the lanes' rounded first pass in the one cycle that it holds this group's value. The
   // pivot group's first pass needs e of its own INV, so the lanes hold its accumulator, and its rewrite rounds
-  // the held value once INV is ready while the next groups go on.
+  // the held value while the next groups go on.
   logic       ps_valid;
   logic [3:0] ps_row;
   logic [1:0] ps_grp;
@@ -677,16 +677,18 @@ module jd_lane_array #(
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       scale_below[l] = fields.lzero & ({chain_grp[4], 2'(l)} < chain_row[4]);
-      scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & inv_floor[chain_row[4]];
+      scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & rsqrt_floored;
     end
   end
 
-  // Mark the rewrite ready in the cycle that INV arrives
-  // Only one pivot is outstanding, so the next result of the rsqrt unit is always the outstanding pivot's.
+  // Mark the rewrite ready once the rsqrt unit has taken its pivot
+  // The unit registers e and the floor flag as it starts, and the rewrite needs only e. Its scale pass issues
+  // at least four cycles later and reads m from INV three cycles after that, after the unit's result. Only one
+  // pivot is outstanding, so the unit's e and floor flag are the outstanding pivot's until its rewrite issues.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rewrite_ready <= 1'b0;
-    end else if (rsqrt_due) begin
+    end else if (rsqrt_start) begin
       rewrite_ready <= 1'b1;
     end else if (issue_rewrite) begin
       rewrite_ready <= 1'b0;
@@ -1186,7 +1188,7 @@ module jd_lane_array #(
       tok.last = 1'b1;
       tok.hold_use = 1'b1;
       tok.r12 = 1'b1;
-      tok.shift = {3'd0, (rsqrt_ready ? rsqrt_expo : inv_expo[pivot_row])} + 6'd5;
+      tok.shift = {3'd0, rsqrt_expo} + 6'd5;
       tok.row = {3'd0, ps_row};
       tok.grp = ps_grp;
       tok.blk = ps_blk;
@@ -1781,10 +1783,8 @@ module jd_lane_array #(
   end
 
   // Send pivots to the reciprocal square root
-  logic        rsqrt_start;
   logic [15:0] rsqrt_value;
   logic [10:0] rsqrt_mant;
-  logic        rsqrt_floored;
 
   // Take the pivot from the round stage unless noise or unit change it after rounding
   logic   early_pivot;
@@ -1828,7 +1828,6 @@ module jd_lane_array #(
     .value   (rsqrt_value),
     .floor_value (c_floor),
     .busy    (rsqrt_busy),
-    .due     (rsqrt_due),
     .ready   (rsqrt_ready),
     .mant    (rsqrt_mant),
     .expo    (rsqrt_expo),
@@ -1851,7 +1850,6 @@ module jd_lane_array #(
     always_ff @(posedge inv_clk) begin
       inv_mant[k] <= rsqrt_mant;
       inv_expo[k] <= rsqrt_expo;
-      inv_floor[k] <= rsqrt_floored;
     end
   end
 

@@ -8,7 +8,6 @@ module jd_rsqrt (
   input  logic [15:0] value,
   input  logic [15:0] floor_value,
   output logic        busy,
-  output logic        due,
   output logic        ready,
   output logic [10:0] mant,
   output logic [2:0]  expo,
@@ -38,8 +37,6 @@ module jd_rsqrt (
     end
   end
 
-  // Announce the result one cycle ahead, so that its users can register their conditions
-  assign due = phase[3];
   assign ready = phase[4];
 
   // Apply the floor

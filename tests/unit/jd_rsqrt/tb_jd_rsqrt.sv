@@ -8,8 +8,6 @@ module tb_jd_rsqrt;
   logic [15:0] value;
   logic [15:0] floor_value;
   logic        busy;
-  logic        due;
-  logic        due_before;
   logic        ready;
   logic [10:0] mant;
   logic [2:0]  expo;
@@ -27,7 +25,6 @@ module tb_jd_rsqrt;
     .value   (value),
     .floor_value (floor_value),
     .busy    (busy),
-    .due     (due),
     .ready   (ready),
     .mant    (mant),
     .expo    (expo),
@@ -37,21 +34,6 @@ module tb_jd_rsqrt;
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
-  end
-
-  // Check that ready follows due by exactly one cycle
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      due_before <= 1'b0;
-    end else begin
-      due_before <= due;
-      if (ready !== due_before) begin
-        if (failed < 10) begin
-          $display("FAIL ready %b after due %b", ready, due_before);
-        end
-        failed++;
-      end
-    end
   end
 
   // Run every pivot and compare with the model
