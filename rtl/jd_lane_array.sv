@@ -326,7 +326,6 @@ module jd_lane_array #(
   logic [15:0]             inv_valid;
   logic [15:0][10:0]       inv_mant;
   logic [15:0][2:0]        inv_expo;
-  logic [15:0]             inv_floor;
   logic                    converged;
 
   // Signals used ahead of their logic
@@ -352,10 +351,56 @@ module jd_lane_array #(
   logic [1:0]              open_high;
   logic [3:0][31:0]        copy_cache;
   logic                    wq_pop;
-  logic                    rsqrt_due;
+  logic                    rsqrt_start;
   logic                    rsqrt_ready;
   logic [2:0]              rsqrt_expo;
+  logic                    rsqrt_floored;
   logic [3:0]              pivot_row;
+
+  // Token pipeline from issue to the operand stage
+  typedef struct packed {
+    logic        valid;
+    logic        product;
+    logic        first;
+    logic [3:0]  lane_first;
+    logic [3:0]  init_one;
+    logic        init_mem;
+    logic        init_copy;
+    logic        cached;
+    logic        last;
+    logic        scale;
+    logic        conj_a;
+    logic        conj_b;
+    logic        subtract;
+    logic [3:0]  noise;
+    logic [3:0]  unit;
+    logic [3:0]  zero;
+    logic [3:0]  floor;
+    logic        r12;
+    logic [5:0]  shift;
+    logic [2:0]  init_shift;
+    logic        a_en;
+    logic        a_smp;
+    logic [3:0]  a_bank;
+    logic [1:0]  a_part;
+    logic        x_en;
+    logic        x_rd;
+    logic [3:0]  x_bank;
+    logic [3:0]  y_bank;
+    logic        write;
+    logic        pivot;
+    logic        hold_use;
+    logic [6:0]  row;
+    logic [1:0]  grp;
+    logic [4:0]  blk;
+  } token_t;
+
+  token_t tok;
+  token_t fresh;
+  token_t cand;
+  token_t pipe_1;
+  token_t pipe_2;
+  token_t pipe_3;
 
   assign seg = (phase == PHASE_TERM) ? seg_cur : 2'd0;
 
@@ -614,7 +659,7 @@ module jd_lane_array #(
   // Pivot group waiting for INV, and scale passes four cycles after their group
   // The scale pass reads the lanes' rounded first pass in the one cycle that it holds this group's value. The
   // pivot group's first pass needs e of its own INV, so the lanes hold its accumulator, and its rewrite rounds
-  // the held value once INV is ready while the next groups go on.
+  // the held value while the next groups go on.
   logic       ps_valid;
   logic [3:0] ps_row;
   logic [1:0] ps_grp;
@@ -632,16 +677,18 @@ module jd_lane_array #(
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       scale_below[l] = fields.lzero & ({chain_grp[4], 2'(l)} < chain_row[4]);
-      scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & inv_floor[chain_row[4]];
+      scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & rsqrt_floored;
     end
   end
 
-  // Mark the rewrite ready in the cycle that INV arrives
-  // Only one pivot is outstanding, so the next result of the rsqrt unit is always the outstanding pivot's.
+  // Mark the rewrite ready once the rsqrt unit has taken its pivot
+  // The unit registers e and the floor flag as it starts, and the rewrite needs only e. Its scale pass issues
+  // at least four cycles later and reads m from INV three cycles after that, after the unit's result. Only one
+  // pivot is outstanding, so the unit's e and floor flag are the outstanding pivot's until its rewrite issues.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rewrite_ready <= 1'b0;
-    end else if (rsqrt_due) begin
+    end else if (rsqrt_start) begin
       rewrite_ready <= 1'b1;
     end else if (issue_rewrite) begin
       rewrite_ready <= 1'b0;
@@ -713,8 +760,6 @@ module jd_lane_array #(
   logic [3:0]      c_wait_groups;
   logic [3:0][3:0] older_results;
   logic [3:0][1:0] row_results;
-  logic [3:0][3:0] older_next;
-  logic [3:0][1:0] row_next;
   logic [3:0]      older_busy;
   logic [1:0][1:0] wq_grp;
 
@@ -734,24 +779,36 @@ module jd_lane_array #(
 
   // Count results by group, those of the current row apart
   // The results of one group land in row order, since each row's term waits for the group's earlier rows.
+  // Both outcomes of issue are formed ahead, so that issue only selects the next counts and busy flags.
+  logic [3:0][3:0] older_popped;
+  logic [3:0][1:0] row_popped;
+  logic [3:0][3:0] older_issued;
+  logic [3:0][1:0] row_issued;
+  logic [3:0]      busy_popped;
+  logic [3:0]      busy_issued;
+
   always_comb begin
-    older_next = older_results;
-    row_next = row_results;
-    if (issue && c_result) begin
-      row_next[cand.grp] = row_next[cand.grp] + 2'd1;
-    end
-    if (wq_pop) begin
-      if (older_next[wq_grp[0]] != 4'd0) begin
-        older_next[wq_grp[0]] = older_next[wq_grp[0]] - 4'd1;
-      end else begin
-        row_next[wq_grp[0]] = row_next[wq_grp[0]] - 2'd1;
+    for (int g = 0; g < 4; g++) begin
+      older_popped[g] = older_results[g];
+      row_popped[g] = row_results[g];
+      if (wq_pop && wq_grp[0] == 2'(g)) begin
+        if (older_results[g] != 4'd0) begin
+          older_popped[g] = older_results[g] - 4'd1;
+        end else begin
+          row_popped[g] = row_results[g] - 2'd1;
+        end
       end
-    end
-    if (issue && c_row_end) begin
-      for (int g = 0; g < 4; g++) begin
-        older_next[g] = older_next[g] + {2'd0, row_next[g]};
+      row_issued[g] = row_popped[g];
+      if (c_result && cand.grp == 2'(g)) begin
+        row_issued[g] = row_popped[g] + 2'd1;
       end
-      row_next = '0;
+      older_issued[g] = older_popped[g];
+      if (c_row_end) begin
+        older_issued[g] = older_popped[g] + {2'd0, row_issued[g]};
+        row_issued[g] = 2'd0;
+      end
+      busy_popped[g] = (older_popped[g] != 4'd0);
+      busy_issued[g] = (older_issued[g] != 4'd0);
     end
   end
 
@@ -760,12 +817,14 @@ module jd_lane_array #(
       older_results <= '0;
       row_results <= '0;
       older_busy <= 4'd0;
+    end else if (issue) begin
+      older_results <= older_issued;
+      row_results <= row_issued;
+      older_busy <= busy_issued;
     end else begin
-      older_results <= older_next;
-      row_results <= row_next;
-      for (int g = 0; g < 4; g++) begin
-        older_busy[g] <= (older_next[g] != 4'd0);
-      end
+      older_results <= older_popped;
+      row_results <= row_popped;
+      older_busy <= busy_popped;
     end
   end
 
@@ -1104,51 +1163,6 @@ module jd_lane_array #(
     end
   end
 
-  // Token pipeline from issue to the operand stage
-  typedef struct packed {
-    logic        valid;
-    logic        product;
-    logic        first;
-    logic [3:0]  lane_first;
-    logic [3:0]  init_one;
-    logic        init_mem;
-    logic        init_copy;
-    logic        cached;
-    logic        last;
-    logic        scale;
-    logic        conj_a;
-    logic        conj_b;
-    logic        subtract;
-    logic [3:0]  noise;
-    logic [3:0]  unit;
-    logic [3:0]  zero;
-    logic [3:0]  floor;
-    logic        r12;
-    logic [5:0]  shift;
-    logic [2:0]  init_shift;
-    logic        a_en;
-    logic        a_smp;
-    logic [3:0]  a_bank;
-    logic [1:0]  a_part;
-    logic        x_en;
-    logic        x_rd;
-    logic [3:0]  x_bank;
-    logic [3:0]  y_bank;
-    logic        write;
-    logic        pivot;
-    logic        hold_use;
-    logic [6:0]  row;
-    logic [1:0]  grp;
-    logic [4:0]  blk;
-  } token_t;
-
-  token_t tok;
-  token_t fresh;
-  token_t cand;
-  token_t pipe_1;
-  token_t pipe_2;
-  token_t pipe_3;
-
   logic [5:0] wb_shift;
   logic [4:0] nsh_add;
 
@@ -1174,7 +1188,7 @@ module jd_lane_array #(
       tok.last = 1'b1;
       tok.hold_use = 1'b1;
       tok.r12 = 1'b1;
-      tok.shift = {3'd0, (rsqrt_ready ? rsqrt_expo : inv_expo[pivot_row])} + 6'd5;
+      tok.shift = {3'd0, rsqrt_expo} + 6'd5;
       tok.row = {3'd0, ps_row};
       tok.grp = ps_grp;
       tok.blk = ps_blk;
@@ -1769,10 +1783,8 @@ module jd_lane_array #(
   end
 
   // Send pivots to the reciprocal square root
-  logic        rsqrt_start;
   logic [15:0] rsqrt_value;
   logic [10:0] rsqrt_mant;
-  logic        rsqrt_floored;
 
   // Take the pivot from the round stage unless noise or unit change it after rounding
   logic   early_pivot;
@@ -1816,7 +1828,6 @@ module jd_lane_array #(
     .value   (rsqrt_value),
     .floor_value (c_floor),
     .busy    (rsqrt_busy),
-    .due     (rsqrt_due),
     .ready   (rsqrt_ready),
     .mant    (rsqrt_mant),
     .expo    (rsqrt_expo),
@@ -1839,7 +1850,6 @@ module jd_lane_array #(
     always_ff @(posedge inv_clk) begin
       inv_mant[k] <= rsqrt_mant;
       inv_expo[k] <= rsqrt_expo;
-      inv_floor[k] <= rsqrt_floored;
     end
   end
 
