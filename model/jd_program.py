@@ -288,8 +288,9 @@ def derive_ops():
             Segment("0", "4g+4", 16, OperandA("f_row", "c16", Affine(base=256, row=16, low=1)),
                     _pair_rows("h_x", "h_y", base=128)),
         ], pair=PairDest("p_x", "p_y", Affine(base=384, row=4, grp=1))),
-        CopyOp("copy_ht", rows=16, source="ht_row", base=512, row=16, col=1,
-               pair=PairDest("ht_x", "ht_y", Affine(base=448, row=4, grp=1))),
+        # HT for field 2 from the inverse's own pair output: a start value only, written back at shift 0
+        MacOp("copy_ht", rows=16, segments=[], init=("mem", "ht_temp_x", "ht_temp_y", Affine(base=64, row=4, grp=1)),
+              pair=PairDest("ht_x", "ht_y", Affine(base=448, row=4, grp=1))),
     ]
 
 

@@ -477,19 +477,24 @@ module jd_job_table (
       end
       6'd11: begin
         op_label = "copy_ht";
-        op_kind = 2'd2;
+        op_kind = 2'd1;
         op_rows = 7'd16;
         op_nblk = 5'd1;
+        op_init = 2'd2;
+        op_init_x = 4'd7;
+        op_init_y = 4'd8;
+        op_init_base = 9'd64;
+        op_init_row = 4'd3;
+        op_init_grp = 4'd1;
         op_pair = 1'd1;
         op_pair_x = 4'd5;
         op_pair_y = 4'd2;
         op_pair_base = 9'd448;
         op_pair_row = 4'd3;
         op_pair_grp = 4'd1;
-        op_copy_mode = 1'd1;
-        sg_en[0] = 1'b1;
-        sg_hi_n[0] = 7'd2;
-        sg_tmod[0] = 6'd16;
+        op_fb = 1'd1;
+        ri_lo = 10'd64;
+        ri_hi = 10'd128;
         rp_lo = 10'd448;
         rp_hi = 10'd512;
       end
@@ -869,15 +874,6 @@ module jd_job_table (
         rx_hi = 10'd192;
         ry_lo = 10'd128;
         ry_hi = 10'd192;
-      end
-      {6'd11, 2'd0}: begin
-        sa_bank = 4'd5;
-        sa_base = 12'd512;
-        sa_row = 4'd5;
-        sa_grp = 4'd3;
-        sa_low = 4'd2;
-        ra_lo = 10'd256;
-        ra_hi = 10'd384;
       end
       {6'd12, 2'd0}: begin
         sa_fmt = 2'd1;
