@@ -1,6 +1,8 @@
 // 256 x 64 SRAM wrapper
 
-module jd_sram_256x64 (
+module jd_sram_256x64 #(
+  parameter bit HALF_WRITES = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -50,7 +52,15 @@ module jd_sram_256x64 (
     macro_read <= req_en & ~req_we;
     macro_addr <= req_addr[7:0];
     macro_wdata <= req_wdata;
-    macro_mask <= req_mask;
+  end
+
+  // Register the half mask where the bank takes half-word writes
+  if (HALF_WRITES) begin : g_half
+    always_ff @(posedge bank_clk) begin
+      macro_mask <= req_mask;
+    end
+  end else begin : g_whole
+    assign macro_mask = 2'b11;
   end
 
   // Capture the read word
@@ -61,8 +71,8 @@ module jd_sram_256x64 (
   end
 
   // Spread the half masks, tie the delay high and the BIST port off
-  // Bit 0 of the mask enables bits 31:0 and bit 1 bits 63:32. A user that leaves the mask open writes
-  // whole words, and the macro ignores the mask on reads.
+  // Bit 0 of the mask enables bits 31:0 and bit 1 bits 63:32. Without HALF_WRITES, or with the mask left
+  // open, every write is a whole word. The macro ignores the mask on reads.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_enable),

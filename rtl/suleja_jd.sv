@@ -512,7 +512,9 @@ module suleja_jd #(
     .rd_data   (bank_rdata[2])
   );
 
-  jd_sram_256x64 u_gen0 (
+  jd_sram_256x64 #(
+    .HALF_WRITES (1'b1)
+  ) u_gen0 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
@@ -524,7 +526,9 @@ module suleja_jd #(
     .rd_data   (bank_rdata[3])
   );
 
-  jd_sram_256x64 u_gen1 (
+  jd_sram_256x64 #(
+    .HALF_WRITES (1'b1)
+  ) u_gen1 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),

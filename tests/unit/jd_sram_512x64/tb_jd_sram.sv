@@ -79,7 +79,9 @@ module tb_jd_sram #(
     assign open_write = 1'b0;
     assign open_mask = {64{1'b1}};
   end else begin : g_dut
-    jd_sram_256x64 dut (
+    jd_sram_256x64 #(
+      .HALF_WRITES (1'b1)
+    ) dut (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
@@ -91,7 +93,7 @@ module tb_jd_sram #(
       .rd_data   (rd_data)
     );
 
-    // Leave the mask open on a second wrapper, as every user but the response builder does
+    // Leave the mask open and half writes off on a second wrapper, as for every bank but gen0 and gen1
     jd_sram_256x64 open_dut (
       .clk       (clk),
       .rst_n     (rst_n),
