@@ -10,6 +10,7 @@ module jd_lane_array #(
   input  logic             smp_buf,
   input  logic [15:0]      code_mask,
   input  logic [15:0]      noise,
+  input  logic [4:0]       slot_nsh,
   input  logic             fb_free,
   output logic             busy,
   output logic             done,
@@ -43,7 +44,7 @@ module jd_lane_array #(
   // The operand selects and request registers exist only for these banks. The table check compares
   // them with the program.
   localparam logic [BANKS-1:0] VALUE_BANKS = 10'b1001110111;
-  localparam logic [BANKS-1:0] X_BANKS = 10'b0010101100;
+  localparam logic [BANKS-1:0] X_BANKS = 10'b0010101000;
   localparam logic [BANKS-1:0] Y_BANKS = 10'b0101111100;
   localparam logic [BANKS-1:0] WRITE_BANKS = 10'b1111111100;
   localparam logic SAMPLE_READS = 1'b1;
@@ -60,7 +61,6 @@ module jd_lane_array #(
   localparam logic [1:0] INIT_MEM = 2'd2;
 
   localparam logic [1:0] FMT_SMP8 = 2'd1;
-  localparam logic [1:0] FMT_SELF = 2'd2;
 
   localparam logic [1:0] PHASE_INIT = 2'd0;
   localparam logic [1:0] PHASE_TERM = 2'd1;
@@ -92,7 +92,6 @@ module jd_lane_array #(
     logic            pivot;
     logic            scale;
     logic            lzero;
-    logic            norm;
     logic            r12;
     logic            drain;
     logic            pair;
@@ -165,7 +164,6 @@ module jd_lane_array #(
   logic [15:0]      c_floor;
   logic [11:0]      c_floor_w;
   logic [5:0]       c_scale_shift;
-  logic [5:0]       c_nsh_bits;
   logic [3:0]       c_step_cap;
   logic [3:0]       c_converged_lsb;
   logic [95:0]      op_label;
@@ -192,7 +190,7 @@ module jd_lane_array #(
     .op_pivot        (table_fields.pivot),
     .op_scale        (table_fields.scale),
     .op_lzero        (table_fields.lzero),
-    .op_norm         (table_fields.norm),
+    .op_norm         (),
     .op_r12          (table_fields.r12),
     .op_drain        (table_fields.drain),
     .op_pair         (table_fields.pair),
@@ -259,7 +257,7 @@ module jd_lane_array #(
     .c_floor         (c_floor),
     .c_floor_w       (c_floor_w),
     .c_scale_shift   (c_scale_shift),
-    .c_nsh_bits      (c_nsh_bits),
+    .c_nsh_bits      (),
     .c_step_cap      (c_step_cap),
     .c_converged_lsb (c_converged_lsb),
     .op_label        (op_label)
@@ -328,7 +326,6 @@ module jd_lane_array #(
   logic [15:0]             inv_valid;
   logic [15:0][10:0]       inv_mant;
   logic [15:0][2:0]        inv_expo;
-  logic [15:0]             inv_floor;
   logic                    converged;
 
   // Signals used ahead of their logic
@@ -338,12 +335,12 @@ module jd_lane_array #(
   logic [8:0]              c_a_word;
   logic [8:0]              c_x_word;
   logic [BANKS-1:0]        c_banks;
-  logic                    c_reads_row;
   logic                    c_result;
   logic                    c_row_end;
   logic                    c_inv_shift;
   logic [1:0]              seg_cur;
   logic                    issue;
+  logic                    issue_rewrite;
   logic [6:0]              open_row;
   logic [4:0]              open_blk;
   logic [1:0]              open_grp;
@@ -354,9 +351,56 @@ module jd_lane_array #(
   logic [1:0]              open_high;
   logic [3:0][31:0]        copy_cache;
   logic                    wq_pop;
+  logic                    rsqrt_start;
   logic                    rsqrt_ready;
   logic [2:0]              rsqrt_expo;
+  logic                    rsqrt_floored;
   logic [3:0]              pivot_row;
+
+  // Token pipeline from issue to the operand stage
+  typedef struct packed {
+    logic        valid;
+    logic        product;
+    logic        first;
+    logic [3:0]  lane_first;
+    logic [3:0]  init_one;
+    logic        init_mem;
+    logic        init_copy;
+    logic        cached;
+    logic        last;
+    logic        scale;
+    logic        conj_a;
+    logic        conj_b;
+    logic        subtract;
+    logic [3:0]  noise;
+    logic [3:0]  unit;
+    logic [3:0]  zero;
+    logic [3:0]  floor;
+    logic        r12;
+    logic [5:0]  shift;
+    logic [2:0]  init_shift;
+    logic        a_en;
+    logic        a_smp;
+    logic [3:0]  a_bank;
+    logic [1:0]  a_part;
+    logic        x_en;
+    logic        x_rd;
+    logic [3:0]  x_bank;
+    logic [3:0]  y_bank;
+    logic        write;
+    logic        pivot;
+    logic        hold_use;
+    logic [6:0]  row;
+    logic [1:0]  grp;
+    logic [4:0]  blk;
+  } token_t;
+
+  token_t tok;
+  token_t fresh;
+  token_t cand;
+  token_t pipe_1;
+  token_t pipe_2;
+  token_t pipe_3;
 
   assign seg = (phase == PHASE_TERM) ? seg_cur : 2'd0;
 
@@ -571,7 +615,7 @@ module jd_lane_array #(
   assign cand_product = (phase == PHASE_TERM) & ~cand_copy;
   assign cand_write = cand_last & (fields.pair | fields.rowd) & ~fields.scale;
   assign cand_pivot = cand_last & fields.pivot & (grp == diag_grp);
-  assign cand_a_en = (phase == PHASE_TERM) & (sa_fmt != FMT_SELF) & ~cand_cached;
+  assign cand_a_en = (phase == PHASE_TERM) & ~cand_cached;
   assign cand_x_en = (phase == PHASE_INIT) | ((phase == PHASE_TERM) & ~cand_copy);
 
   always_comb begin
@@ -613,7 +657,9 @@ module jd_lane_array #(
   end
 
   // Pivot group waiting for INV, and scale passes four cycles after their group
-  // The scale pass reads the lanes' rounded first pass in the one cycle that it holds this group's value.
+  // The scale pass reads the lanes' rounded first pass in the one cycle that it holds this group's value. The
+  // pivot group's first pass needs e of its own INV, so the lanes hold its accumulator, and its rewrite rounds
+  // the held value while the next groups go on.
   logic       ps_valid;
   logic [3:0] ps_row;
   logic [1:0] ps_grp;
@@ -631,10 +677,23 @@ module jd_lane_array #(
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       scale_below[l] = fields.lzero & ({chain_grp[4], 2'(l)} < chain_row[4]);
-      scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & inv_floor[chain_row[4]];
+      scale_floor[l] = fields.pivot & ({chain_grp[4], 2'(l)} == chain_row[4]) & rsqrt_floored;
     end
   end
-  assign rewrite_ready = ps_valid & (inv_valid[ps_row] | (rsqrt_ready & (pivot_row == ps_row)));
+
+  // Mark the rewrite ready once the rsqrt unit has taken its pivot
+  // The unit registers e and the floor flag as it starts, and the rewrite needs only e. Its scale pass issues
+  // at least four cycles later and reads m from INV three cycles after that, after the unit's result. Only one
+  // pivot is outstanding, so the unit's e and floor flag are the outstanding pivot's until its rewrite issues.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_ready <= 1'b0;
+    end else if (rsqrt_start) begin
+      rewrite_ready <= 1'b1;
+    end else if (issue_rewrite) begin
+      rewrite_ready <= 1'b0;
+    end
+  end
 
   // Write unit
   logic [1:0]       wq_valid;
@@ -689,45 +748,83 @@ module jd_lane_array #(
     end
   end
 
-  // Results of earlier rows still to be written
-  // The last term of a segment that ends at r reads row r-1 of the op's own output.
-  logic       cand_reads_row;
-  logic       cand_result;
-  logic [3:0] older_results;
-  logic [3:0] row_results;
-  logic [3:0] older_next;
-  logic [3:0] row_next;
+  // Results of earlier rows still to be written, by group
+  // The last term of a segment that ends at r reads row r-1 of the op's own output. Its b operand is columns 4g
+  // to 4g+3 of that row (G, F or HT), and in chol its a operand is G[r-1][r] from the row-major copy, column r.
+  // solve and inverse take a from the chol before them, which has landed. So the term waits for the earlier
+  // rows of group g, and in an op with pivot also of group r/4. Earlier terms read rows below r-1, which the
+  // last terms of row r-1 in the same groups waited for.
+  logic            cand_reads_row;
+  logic            cand_result;
+  logic [3:0]      cand_wait_groups;
+  logic [3:0]      c_wait_groups;
+  logic [3:0][3:0] older_results;
+  logic [3:0][1:0] row_results;
+  logic [3:0]      older_busy;
+  logic [1:0][1:0] wq_grp;
 
   assign cand_reads_row = fields.drain & (phase == PHASE_TERM) & (fields.sg_hi_kind[seg_index] == 2'd1) &
                           ((term + 7'd1) == cur_hi[seg_index]);
   assign cand_result = cand_last & (fields.pair | fields.rowd);
 
   always_comb begin
-    older_next = older_results;
-    row_next = row_results;
-    if (issue && c_result) begin
-      row_next = row_next + 4'd1;
-    end
-    if (wq_pop) begin
-      if (older_next != 4'd0) begin
-        older_next = older_next - 4'd1;
-      end else begin
-        row_next = row_next - 4'd1;
+    cand_wait_groups = 4'd0;
+    if (cand_reads_row) begin
+      cand_wait_groups[grp] = 1'b1;
+      if (fields.pivot) begin
+        cand_wait_groups[diag_grp] = 1'b1;
       end
     end
-    if (issue && c_row_end) begin
-      older_next = older_next + row_next;
-      row_next = 4'd0;
+  end
+
+  // Count results by group, those of the current row apart
+  // The results of one group land in row order, since each row's term waits for the group's earlier rows.
+  // Both outcomes of issue are formed ahead, so that issue only selects the next counts and busy flags.
+  logic [3:0][3:0] older_popped;
+  logic [3:0][1:0] row_popped;
+  logic [3:0][3:0] older_issued;
+  logic [3:0][1:0] row_issued;
+  logic [3:0]      busy_popped;
+  logic [3:0]      busy_issued;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      older_popped[g] = older_results[g];
+      row_popped[g] = row_results[g];
+      if (wq_pop && wq_grp[0] == 2'(g)) begin
+        if (older_results[g] != 4'd0) begin
+          older_popped[g] = older_results[g] - 4'd1;
+        end else begin
+          row_popped[g] = row_results[g] - 2'd1;
+        end
+      end
+      row_issued[g] = row_popped[g];
+      if (c_result && cand.grp == 2'(g)) begin
+        row_issued[g] = row_popped[g] + 2'd1;
+      end
+      older_issued[g] = older_popped[g];
+      if (c_row_end) begin
+        older_issued[g] = older_popped[g] + {2'd0, row_issued[g]};
+        row_issued[g] = 2'd0;
+      end
+      busy_popped[g] = (older_popped[g] != 4'd0);
+      busy_issued[g] = (older_issued[g] != 4'd0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older_results <= 4'd0;
-      row_results <= 4'd0;
+      older_results <= '0;
+      row_results <= '0;
+      older_busy <= 4'd0;
+    end else if (issue) begin
+      older_results <= older_issued;
+      row_results <= row_issued;
+      older_busy <= busy_issued;
     end else begin
-      older_results <= older_next;
-      row_results <= row_next;
+      older_results <= older_popped;
+      row_results <= row_popped;
+      older_busy <= busy_popped;
     end
   end
 
@@ -739,8 +836,10 @@ module jd_lane_array #(
   logic             drain_wait;
   logic [1:0]       ws_count;
   logic             ws_block;
-  logic             issue_rewrite;
+  logic             rewrite_slot;
   logic             issue_scale;
+  logic             pivot_wait;
+  logic             c_inv_wait;
   logic             rsqrt_busy;
   logic [DEPTH:1]   tag_valid;
 
@@ -759,12 +858,14 @@ module jd_lane_array #(
   assign conflict = |(c_banks & wr_hit);
   assign in_flight = |tag_valid;
   assign all_idle = ~in_flight & ~wq_valid[0] & ~wq_valid[1] & ~ps_valid & ~(|chain_valid) & ~rsqrt_busy;
-  assign drain_wait = c_reads_row & (older_results != 4'd0);
+  assign drain_wait = |(older_busy & c_wait_groups);
   assign ws_block = c_result & (ws_count != 2'd0);
   assign issue_scale = (state == STATE_RUN || state == STATE_FLUSH) & scale_due;
-  assign issue_rewrite = (state == STATE_RUN || state == STATE_FLUSH) & rewrite_ready & ~issue_scale &
-                         (ws_count == 2'd0);
-  assign issue = (state == STATE_RUN) & cand_valid & ~ps_valid & ~scale_due & ~drain_wait & ~ws_block & ~conflict;
+  assign rewrite_slot = rewrite_ready & (ws_count == 2'd0);
+  assign issue_rewrite = (state == STATE_RUN || state == STATE_FLUSH) & rewrite_slot & ~issue_scale;
+  assign pivot_wait = cand.pivot & ps_valid;
+  assign issue = (state == STATE_RUN) & cand_valid & ~scale_due & ~rewrite_slot & ~pivot_wait & ~c_inv_wait &
+                 ~drain_wait & ~ws_block & ~conflict;
   assign load = (state == STATE_RUN) & next_valid & (~cand_valid | issue);
 
   // Select the split first terms of the next positions
@@ -835,7 +936,7 @@ module jd_lane_array #(
     .op_pivot        (upcoming.pivot),
     .op_scale        (upcoming.scale),
     .op_lzero        (upcoming.lzero),
-    .op_norm         (upcoming.norm),
+    .op_norm         (),
     .op_r12          (upcoming.r12),
     .op_drain        (upcoming.drain),
     .op_pair         (upcoming.pair),
@@ -1062,52 +1163,6 @@ module jd_lane_array #(
     end
   end
 
-  // Token pipeline from issue to the operand stage
-  typedef struct packed {
-    logic        valid;
-    logic        product;
-    logic        first;
-    logic [3:0]  lane_first;
-    logic [3:0]  init_one;
-    logic        init_mem;
-    logic        init_copy;
-    logic        cached;
-    logic        last;
-    logic        scale;
-    logic        conj_a;
-    logic        conj_b;
-    logic        subtract;
-    logic        self_a;
-    logic [3:0]  noise;
-    logic [3:0]  unit;
-    logic [3:0]  zero;
-    logic [3:0]  floor;
-    logic        r12;
-    logic [5:0]  shift;
-    logic [2:0]  init_shift;
-    logic        a_en;
-    logic        a_smp;
-    logic [3:0]  a_bank;
-    logic [1:0]  a_part;
-    logic        x_en;
-    logic        x_rd;
-    logic [3:0]  x_bank;
-    logic [3:0]  y_bank;
-    logic        write;
-    logic        pivot;
-    logic        norm;
-    logic [6:0]  row;
-    logic [1:0]  grp;
-    logic [4:0]  blk;
-  } token_t;
-
-  token_t tok;
-  token_t fresh;
-  token_t cand;
-  token_t pipe_1;
-  token_t pipe_2;
-  token_t pipe_3;
-
   logic [5:0] wb_shift;
   logic [4:0] nsh_add;
 
@@ -1131,8 +1186,9 @@ module jd_lane_array #(
     end else if (issue_rewrite) begin
       tok.valid = 1'b1;
       tok.last = 1'b1;
+      tok.hold_use = 1'b1;
       tok.r12 = 1'b1;
-      tok.shift = {3'd0, (rsqrt_ready ? rsqrt_expo : inv_expo[pivot_row])} + 6'd5;
+      tok.shift = {3'd0, rsqrt_expo} + 6'd5;
       tok.row = {3'd0, ps_row};
       tok.grp = ps_grp;
       tok.blk = ps_blk;
@@ -1155,10 +1211,9 @@ module jd_lane_array #(
     fresh.init_copy = cand_column & ~cand_cached;
     fresh.cached = cand_cached;
     fresh.last = cand_last;
-    fresh.conj_a = sa_conj | (sa_fmt == FMT_SELF);
+    fresh.conj_a = sa_conj;
     fresh.conj_b = sb_conj;
     fresh.subtract = sg_sub;
-    fresh.self_a = (sa_fmt == FMT_SELF);
     fresh.init_one = {4{first_in_group & (fields.init == INIT_IDENT)}} & lane_diag;
     fresh.noise = {4{fields.noise}} & lane_diag;
     fresh.unit = {4{fields.unit & ~code_mask[row[3:0]]}} & lane_diag;
@@ -1187,10 +1242,30 @@ module jd_lane_array #(
     fresh.y_bank = cand_copy ? a_phys : y_phys;
     fresh.write = cand_write;
     fresh.pivot = cand_pivot;
-    fresh.norm = cand_last & fields.norm;
     fresh.row = cand_column ? {row[5:0], term[2]} : row;
     fresh.grp = grp;
     fresh.blk = blk;
+  end
+
+  // Wait with the last term of a scaled group until INV of its row is valid
+  // The flag follows INV of the candidate's row as a register of its own, so that issue sees one flop.
+  logic [15:0] inv_next;
+
+  always_comb begin
+    inv_next = inv_valid;
+    if (rsqrt_ready) begin
+      inv_next[pivot_row] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_inv_wait <= 1'b0;
+    end else if (load) begin
+      c_inv_wait <= fields.scale & cand_last & ~cand_pivot & ~cand_copy & ~inv_next[row[3:0]];
+    end else begin
+      c_inv_wait <= c_inv_wait & ~inv_next[cand.row[3:0]];
+    end
   end
 
   // Hold the next token with its addresses and stall conditions
@@ -1200,7 +1275,7 @@ module jd_lane_array #(
       c_a_word <= a_word;
       c_x_word <= x_word;
       c_banks <= cand_banks;
-      c_reads_row <= cand_reads_row;
+      c_wait_groups <= cand_wait_groups;
       c_result <= cand_result;
       c_row_end <= group_end & ~grp_more;
       c_inv_shift <= fields.scale & ~cand_pivot & ~cand_copy;
@@ -1329,7 +1404,6 @@ module jd_lane_array #(
   logic                  sel_inv;
   logic                  sel_copy;
   logic                  sel_cache;
-  logic                  sel_self;
   logic [15:0]           inv_operand;
   token_t                stage;
 
@@ -1344,13 +1418,11 @@ module jd_lane_array #(
       sel_inv <= 1'b0;
       sel_copy <= 1'b0;
       sel_cache <= 1'b0;
-      sel_self <= 1'b0;
     end else begin
       stage <= pipe_3;
       sel_inv <= pipe_3.valid & pipe_3.scale;
       sel_copy <= pipe_3.valid & pipe_3.init_copy;
       sel_cache <= pipe_3.valid & pipe_3.cached;
-      sel_self <= pipe_3.valid & pipe_3.self_a;
       for (int b = 0; b < BANKS; b++) begin
         sel_low[b] <= VALUE_BANKS[b] & pipe_3.valid & pipe_3.a_en & ~pipe_3.a_smp & (pipe_3.a_bank == 4'(b)) &
                       ~pipe_3.a_part[0];
@@ -1430,7 +1502,7 @@ module jd_lane_array #(
         word = copy_cache[l];
       end
       lane_b[l] = word;
-      lane_a[l] = a_common | ({24{sel_self}} & {word[31:20], word[15:4]});
+      lane_a[l] = a_common;
     end
   end
 
@@ -1454,7 +1526,6 @@ module jd_lane_array #(
   // Lanes
   logic [3:0]        out_valid;
   logic [3:0][31:0]  out_value;
-  logic [3:0][39:0]  total_re;
   logic [3:0][15:0]  rounded_re;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
@@ -1478,6 +1549,8 @@ module jd_lane_array #(
       .in_zero       (stage.zero[l]),
       .in_floor      (stage.floor[l]),
       .in_r12        (stage.r12),
+      .in_hold_load  (stage.pivot),
+      .in_hold_use   (stage.hold_use),
       .in_shift      (stage.shift),
       .in_init_shift (stage.lane_first[l] ? 3'd0 : stage.init_shift),
       .in_a          (lane_a[l]),
@@ -1487,7 +1560,6 @@ module jd_lane_array #(
       .floor_w       (c_floor_w),
       .out_valid     (out_valid[l]),
       .out_value     (out_value[l]),
-      .total_re      (total_re[l]),
       .rounded_re    (rounded_re[l])
     );
   end
@@ -1497,7 +1569,6 @@ module jd_lane_array #(
     logic        valid;
     logic        write;
     logic        pivot;
-    logic        norm;
     logic [6:0]  row;
     logic [1:0]  grp;
     logic [4:0]  blk;
@@ -1517,7 +1588,7 @@ module jd_lane_array #(
       tag_8 <= '0;
       tag_9 <= '0;
     end else begin
-      tag_5 <= {stage.valid, stage.write, stage.pivot, stage.norm, stage.row, stage.grp, stage.blk};
+      tag_5 <= {stage.valid, stage.write, stage.pivot, stage.row, stage.grp, stage.blk};
       tag_6 <= tag_5;
       tag_7 <= tag_6;
       tag_8 <= tag_7;
@@ -1529,23 +1600,8 @@ module jd_lane_array #(
                       pipe_2.valid, pipe_1.valid};
 
   tag_t result;
-  tag_t total;
 
   assign result = tag_9;
-  assign total = tag_7;
-
-  // Accumulate the norm bits
-  logic [39:0] norm_bits;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      norm_bits <= '0;
-    end else if (state == STATE_OPEN && fields.norm) begin
-      norm_bits <= '0;
-    end else if (total.valid && total.norm) begin
-      norm_bits <= norm_bits | total_re[0] | total_re[1] | total_re[2] | total_re[3];
-    end
-  end
 
   // Destination addresses of a result
   logic [8:0]  res_paddr;
@@ -1661,6 +1717,7 @@ module jd_lane_array #(
       wq_paddr[0] <= res_paddr;
       wq_z[0] <= physical(fields.rowd_bank);
       wq_zaddr[0] <= res_zaddr;
+      wq_grp[0] <= result.grp;
     end else begin
       wq_data[0] <= wq_data[1];
       wq_x[0] <= wq_x[1];
@@ -1668,6 +1725,7 @@ module jd_lane_array #(
       wq_paddr[0] <= wq_paddr[1];
       wq_z[0] <= wq_z[1];
       wq_zaddr[0] <= wq_zaddr[1];
+      wq_grp[0] <= wq_grp[1];
     end
   end
 
@@ -1678,6 +1736,7 @@ module jd_lane_array #(
     wq_paddr[1] <= res_paddr;
     wq_z[1] <= physical(fields.rowd_bank);
     wq_zaddr[1] <= res_zaddr;
+    wq_grp[1] <= result.grp;
   end
 
   // Schedule the scale pass of a group
@@ -1724,10 +1783,8 @@ module jd_lane_array #(
   end
 
   // Send pivots to the reciprocal square root
-  logic        rsqrt_start;
   logic [15:0] rsqrt_value;
   logic [10:0] rsqrt_mant;
-  logic        rsqrt_floored;
 
   // Take the pivot from the round stage unless noise or unit change it after rounding
   logic   early_pivot;
@@ -1793,7 +1850,6 @@ module jd_lane_array #(
     always_ff @(posedge inv_clk) begin
       inv_mant[k] <= rsqrt_mant;
       inv_expo[k] <= rsqrt_expo;
-      inv_floor[k] <= rsqrt_floored;
     end
   end
 
@@ -1829,48 +1885,7 @@ module jd_lane_array #(
     end
   end
 
-  // Close an operation
-  // Find the bit length of the largest diagonal by halves, then NSH = max(1, length - NSH_BITS).
-  logic [63:0] norm_search;
-  logic [5:0]  norm_msb;
-  logic [6:0]  norm_length;
-  logic [6:0]  norm_excess;
-  logic [4:0]  norm_shift;
-
-  always_comb begin
-    norm_search = {24'd0, norm_bits};
-    norm_msb = 6'd0;
-    if (|norm_search[63:32]) begin
-      norm_msb[5] = 1'b1;
-      norm_search = norm_search >> 32;
-    end
-    if (|norm_search[31:16]) begin
-      norm_msb[4] = 1'b1;
-      norm_search = norm_search >> 16;
-    end
-    if (|norm_search[15:8]) begin
-      norm_msb[3] = 1'b1;
-      norm_search = norm_search >> 8;
-    end
-    if (|norm_search[7:4]) begin
-      norm_msb[2] = 1'b1;
-      norm_search = norm_search >> 4;
-    end
-    if (|norm_search[3:2]) begin
-      norm_msb[1] = 1'b1;
-      norm_search = norm_search >> 2;
-    end
-    if (norm_search[1]) begin
-      norm_msb[0] = 1'b1;
-    end
-    norm_length = (norm_bits == '0) ? 7'd0 : {1'b0, norm_msb} + 7'd1;
-    norm_excess = norm_length - {1'b0, c_nsh_bits};
-    norm_shift = 5'd1;
-    if (norm_length > {1'b0, c_nsh_bits} + 7'd1) begin
-      norm_shift = norm_excess[4:0];
-    end
-  end
-
+  // Take the slot's NSH at start, count steps and mark the ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nsh_value <= 5'd0;
@@ -1881,13 +1896,10 @@ module jd_lane_array #(
       done <= 1'b0;
       field_done <= 1'b0;
       if (start && state == STATE_IDLE) begin
-        nsh_value <= 5'd0;
+        nsh_value <= slot_nsh;
         steps <= 4'd0;
       end
       if (closing) begin
-        if (fields.norm) begin
-          nsh_value <= norm_shift;
-        end
         if (fields.step_end) begin
           steps <= steps + 4'd1;
         end
@@ -1930,11 +1942,11 @@ module jd_lane_array #(
       run_cycles <= run_cycles + 1;
       if (issue) begin
         tokens <= tokens + 1;
-      end else if (state == STATE_RUN) begin
-        if (ps_valid) begin
-          stall_pivot <= stall_pivot + 1;
-        end else if (scale_due) begin
+      end else if (state == STATE_RUN && cand_valid) begin
+        if (scale_due) begin
           stall_scale <= stall_scale + 1;
+        end else if (rewrite_slot || pivot_wait || c_inv_wait) begin
+          stall_pivot <= stall_pivot + 1;
         end else if (drain_wait) begin
           stall_drain <= stall_drain + 1;
         end else if (ws_block) begin
@@ -2027,10 +2039,6 @@ module jd_lane_array #(
       assert ({1'b0, res_zaddr} >= rz_lo && {1'b0, res_zaddr} + 10'd1 < rz_hi)
       else $error("jd_lane_array: op %0d row word %0d outside [%0d, %0d)", op, res_zaddr, rz_lo, rz_hi);
     end
-    if (rst_n && total.valid && total.norm) begin
-      assert (!total_re[0][39] && !total_re[1][39] && !total_re[2][39] && !total_re[3][39])
-      else $error("jd_lane_array: negative norm term in op %0d", op);
-    end
   end
 
   // Check that the registered fields follow op
@@ -2038,6 +2046,34 @@ module jd_lane_array #(
     if (rst_n && state != STATE_IDLE) begin
       assert (fields == table_fields)
       else $error("jd_lane_array: op %0d runs with the fields of another op", op);
+    end
+  end
+
+  // Check the result counts and that each group's results of a drain op land in row order
+  logic [3:0]      pushed_any;
+  logic [3:0][6:0] pushed_row;
+
+  always @(posedge clk) begin
+    if (!rst_n || state == STATE_OPEN) begin
+      pushed_any <= 4'd0;
+    end else begin
+      if (wq_push && fields.drain) begin
+        assert (!pushed_any[result.grp] || result.row > pushed_row[result.grp])
+        else $error("jd_lane_array: op %0d writes row %0d of group %0d after row %0d", op, result.row, result.grp,
+                    pushed_row[result.grp]);
+        pushed_any[result.grp] <= 1'b1;
+        pushed_row[result.grp] <= result.row;
+      end
+      for (int g = 0; g < 4; g++) begin
+        assert (older_results[g] != 4'd15)
+        else $error("jd_lane_array: result count of group %0d at its limit in op %0d", g, op);
+        assert (!(issue && c_result && cand.grp == 2'(g) && row_results[g] == 2'd3))
+        else $error("jd_lane_array: more than three results of group %0d in one row of op %0d", g, op);
+      end
+      if (wq_pop) begin
+        assert (older_results[wq_grp[0]] != 4'd0 || row_results[wq_grp[0]] != 2'd0)
+        else $error("jd_lane_array: write of group %0d in op %0d that no result counted", wq_grp[0], op);
+      end
     end
   end
 
