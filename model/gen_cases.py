@@ -99,6 +99,7 @@ class Case:
         self.detector = jm.Detector(step_cap)
         self.slot_index = 0
         self.cycles = []
+        self.sent = []
 
     def commit(self, setup, after=None):
         if after is not None:
@@ -107,7 +108,7 @@ class Case:
         self.detector.commit(setup)
 
     def slot(self, number, channel, code_mask, mod_mask, noise_rms, symbols=None, scramble=SCRAMBLE, label="",
-             exact_midamble=False, estimate_scale=None, compare=False):
+             exact_midamble=False, estimate_scale=None, compare=False, decided=False):
         scale = sig.agc_channel(np.ones_like(channel), 0, 0)
         channel = sig.agc_channel(channel, code_mask, mod_mask)
         if symbols is None:
@@ -152,6 +153,8 @@ class Case:
             self.last_words = words
             self.last_largest = largest
             self.last_errors = errors
+            if decided:
+                self.sent.append((number, setup["code_mask"], setup["mod_mask"], symbols))
         self.slot_index += 1
         return engine
 
@@ -176,8 +179,27 @@ class Case:
                   "in file order) has been received and before the estimate header of slot k+1 is sent."]
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        if self.sent:
+            self.write_sent(folder)
         print(f"  wrote {folder}: {len(self.samples)} sample words, {len(self.estimates)} estimate words, "
               f"{len(self.symbols)} output words")
+
+    def write_sent(self, folder):
+        """Symbols sent in the slots whose decisions must equal them, for the testbench's own slicer."""
+        lines = [f"# Symbols sent in case {self.name}, written by model/gen_cases.py. Every slot listed here must be",
+                 "# decided without error. A slot line gives the slot number and the 16QAM mask in hexadecimal. Each",
+                 "# line below it gives one symbol of an active code: field (1 or 2), block, code, in-phase level and",
+                 "# quadrature level."]
+        for number, code_mask, mod_mask, symbols in self.sent:
+            lines.append(f"slot {number & 0xFF:02x} mod_mask {mod_mask:04x}")
+            for field in range(2):
+                for block in range(22):
+                    for code in range(16):
+                        if (code_mask >> code) & 1:
+                            symbol = symbols[field, block, code]
+                            lines.append(f"{field + 1} {block} {code} {int(symbol.real)} {int(symbol.imag)}")
+        with open(os.path.join(folder, "sent.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
 
 def base_setup(code_mask, mod_mask, noise, first_slot, scramble=SCRAMBLE):
@@ -213,10 +235,10 @@ def case_twopath():
                 "carry code 0 alone, the review's example; slot 2 carries all 16 codes on the same channel.")
     channel = ref.named_channels("twopath")
     case.commit(base_setup(0x0001, 0xFFFF, 16, 0x80, scramble=0))
-    case.slot(0x80, channel, 0x0001, 0xFFFF, 0.0, scramble=0, label="code 0 alone")
-    case.slot(0x81, channel, 0x0001, 0xFFFF, 0.0, scramble=0, label="code 0 alone")
+    case.slot(0x80, channel, 0x0001, 0xFFFF, 0.0, scramble=0, label="code 0 alone", decided=True)
+    case.slot(0x81, channel, 0x0001, 0xFFFF, 0.0, scramble=0, label="code 0 alone", decided=True)
     case.commit(base_setup(0xFFFF, 0xFFFF, 16, 0x82, scramble=0), after=1)
-    case.slot(0x82, channel, 0xFFFF, 0xFFFF, 0.0, scramble=0, label="16 codes")
+    case.slot(0x82, channel, 0xFFFF, 0xFFFF, 0.0, scramble=0, label="16 codes", decided=True)
     case.write(["", "Decisions must equal the symbols sent. Three Schur steps are the fewest that decide slot 2 "
                 "without error."])
     return case
@@ -239,7 +261,7 @@ def case_midamble():
                       for w in first)
     case.notes[-1] = case.notes[-1].split(": code mask")[0] + f": largest soft output in block 21 of either field " \
         f"{worst_first} LSB (must be 0)"
-    case.slot(0x06, channel, 0xFFFF, 0xFFFF, 0.0, label="16QAM data", compare=True)
+    case.slot(0x06, channel, 0xFFFF, 0xFFFF, 0.0, label="16QAM data", compare=True, decided=True)
     with_errors, with_snr = edge_blocks(case.last_words, case.last_symbols, 0xFFFF, 0xFFFF)
     bare_errors, bare_snr = case.compare
     case.write(["", f"Edge blocks of slot 1 (block 21 of field 1, block 0 of field 2): {with_errors} decision errors, "
