@@ -36,7 +36,8 @@ and the model. Each row states the design as it now stands, and open rows say so
        feedforward job subtracts. The feedback state is cleared at the first block decided in each field. Open in
        part: the first decided block of each field gives exactly 0, but the slicer has no zero symbol, so the
        feedback of its decisions moves the soft outputs of the other blocks away from 0. Bench run ``midamble``
-       counts 1,374 soft symbols beyond 1 LSB over the case's two slots, the largest 404 LSB (run F4).
+       counts 1,376 soft symbols beyond 1 LSB over the case's two slots, the largest 414 LSB (release 1.3's RTL at three
+       steps, against 404 LSB at two steps in run F4).
      - Model and bench case ``midamble`` (all-zero data, soft output 0 within 1 LSB in the first decided block; the
        16QAM slot decided without error in the edge blocks).
    * - R3
@@ -176,7 +177,8 @@ and the model. Each row states the design as it now stands, and open rows say so
        undercounted.
      - Medium
      - Field 2's output job runs from block 21 down, stores v in ``gen0``, and pulses each finished block, so the
-       feedback unit decides while the job runs. The workload run measures 29,734 cycles, down from 30,600.
+       feedback unit decides while the job runs. The workload run measured 29,734 cycles at two steps, down from
+       30,600, and measures 29,782 at three steps in release 1.3 (section Three Schur steps).
      - Bench run ``workload`` (``FIGURE slot_cycles``).
    * - S5
      - Trailers of dropped slots have no order, storage or content rule, and headless words after a core reset have

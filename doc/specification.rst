@@ -325,8 +325,9 @@ cycles a data block. Release 1.2's workload slot took 29,734 cycles in the testb
 waits and the operations listed below.
 
 * The response builder writes the pair-layout copy ``a`` into ``gen0`` and ``gen1`` while it builds the responses,
-  each value into its half word, so ``copy_a`` leaves the program. The build runs before the slot's last input is
-  taken, or at the latest within the same 128 cycles that the builder already needs after it.
+  each value into its half word, so ``copy_a`` leaves the program. The half-word writes go out between the builder's
+  response words, and the build ends 7 cycles later after the last estimate word than before. A masked code takes 32
+  cycles in place of 16 for its zero values.
 * The builder also forms the squared norm of every code's response from the same values and gives ``NSH`` with the
   slot, so ``norm`` leaves the program.
 * ``output1`` reads ``HT`` from the inverse's own pair output ``ht_temp`` in ``fb1`` and ``fb2``, which holds the same
@@ -338,6 +339,9 @@ waits and the operations listed below.
 * The last term of a ``drain`` segment waits only for the earlier rows' results of its own group, and in ``chol``
   also of group ``r/4``, whose row-major output holds its operand ``a``. These are the only words of the operation's
   own output that the term reads.
+* ``copy_ht`` becomes a MAC operation whose groups have only a ``mem`` start from ``ht_temp``, one issue cycle a group
+  with no bank conflict, in place of the row-order copy from ``ht_row`` in the FFT bank that it also wrote. Its words
+  are the same.
 
 .. list-table:: Full-load slot that runs every step, cycles at four lanes
    :header-rows: 1
@@ -353,51 +357,54 @@ waits and the operations listed below.
    * - ``corr0``, ``corr1``
      - 2,493, 1,933
      - 2,492, 1,932
-     - ENG1
+     - 2,493, 1,933
    * - ``chol0``
      - 629
      - 444
-     - ENG2
+     - 468
    * - ``chol1``, ``chol2``
      - 1,165, --
      - 966, 966
-     - ENG3
+     - 1,003, 1,003
    * - ``solve0`` to ``solve2``
      - 745, 745, --
      - 641 each
-     - ENG4
+     - 700 each
    * - ``inverse``, ``copy_h``
      - 453, 173
      - 356, 138
-     - ENG5
+     - 413, 173
    * - ``feedback``, ``taps``, ``whiten``
      - 557, 2,573, 653
      - 556, 2,572, 652
-     - ENG6
+     - 557, 2,573, 653
    * - ``copy_ht``
      - 201
      - 76
-     - ENG7
+     - 77
    * - ``lead1``, ``filter1``, ``output1``
      - 142, 7,006, 1,066
      - 141, 7,005, 893
-     - ENG8
+     - 142, 7,006, 894
    * - ``lead2``, ``filter2``, ``output2``
      - 270, 7,006, 894
      - 269, 7,005, 893
-     - ENG9
+     - 270, 7,006, 894
    * - Program
      - 29,618
      - 29,279
-     - ENG10
+     - 29,659
    * - ``bench_slot_cycles``
      - 29,734
      - 29,332 (estimate)
-     - ENG11
+     - 29,782
 
-``copy_ht`` becomes a MAC operation whose groups have only a ``mem`` start from ``ht_temp``, one issue cycle a group
-with no bank conflict, in place of the row-order copy from ``ht_row`` in the FFT bank that it also wrote. Its words are
-the same.
+In the testbench's workload run the program takes 29,659 cycles and the slot 29,782, 218 cycles under the goal. The
+engine still takes 380 cycles more than the model. Most of them are the issue cycles of the scale passes (39 to 63 an
+operation, which the model does not count) and the bank waits of ``solve``, whose writes of ``F`` meet its own reads of
+``F`` in ``gen0`` and ``gen1``. Further savings that release 1.3 does not take are the wait for the writes of the
+operation before where the next one does not read them (about 100 cycles over nine operations) and the fifth token of
+each pair of rows in ``copy_h`` (32 cycles).
 
 The changes add about 1,000 cells to a netlist of about 65,000. The builder gains a 12-bit squarer, a 29-bit
 accumulator and the largest norm, and half-word write masks on ``gen0`` and ``gen1`` (two registers each). The lanes

@@ -144,7 +144,7 @@ class Case:
             self.notes.append(
                 f"{summary}: code mask {setup['code_mask']:#06x}, 16QAM mask {setup['mod_mask']:#06x}, "
                 f"NOISE {setup['noise']}, noise {noise_rms} LSB rms, clipped samples {made['clipped']}, "
-                f"NSH {engine.nsh}, Schur steps {engine.steps}, pivot codes {engine.pivot_codes:#06x}, "
+                f"NSH {engine.nsh}, Schur steps {engine.steps}, Schur solves {engine.solves}, pivot codes {engine.pivot_codes:#06x}, "
                 f"{len(words)} symbols, decision errors {errors} (components, floored codes left out), soft SNR {snr:.1f} dB, "
                 f"largest soft {largest}, program {sum(engine.cycles.values())} cycles, "
                 f"estimated bench_slot_cycles {cycles}")

@@ -142,6 +142,7 @@ class Engine:
         self.inv = [None] * 16
         self.pivot_codes = 0
         self.steps = 0
+        self.solves = 0
         self.cycles = {}
         self.block_ready = {}
         self.trace = None

@@ -105,7 +105,7 @@ def converged(previous, current):
 
 
 def run_program(memory, code_mask, noise, nsh, step_cap=prog.STEP_CAP, trace=None):
-    """Run the job program for one slot with the builder's NSH, returning the engine (cycles, pivots, steps)."""
+    """Run the job program for one slot with the builder's NSH, returning the engine (cycles, pivots, steps, solves)."""
     engine = Engine(memory, code_mask, noise)
     engine.nsh = nsh
     engine.trace = trace
@@ -121,6 +121,7 @@ def run_program(memory, code_mask, noise, nsh, step_cap=prog.STEP_CAP, trace=Non
         if previous is not None and converged(previous, current):
             break
         engine.run(solve)
+        engine.solves = step + 1
         previous = current
     for op in prog.derive_ops():
         engine.run(op)
