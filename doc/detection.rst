@@ -94,7 +94,7 @@ equal on both antennas, the channel of review finding R1, and ``twopath_div`` ha
      - 7
 
 The last row is the example of review finding R4, which converges by 0.36 a step and needs 7 steps. The cycle budget
-allows two steps (``STEP_CAP = 2``), so the converged factor is not reached on dispersive channels. The tables below
+allows three steps (``STEP_CAP = 3``), so the converged factor is not reached on dispersive channels. The tables below
 give the cost of that, for noise-free 16-code slots with 8 QPSK and 8 16QAM codes. The floating-point detector works on
 the same 8-bit samples, so about 42 dB is the quantization limit of the samples.
 
@@ -155,8 +155,8 @@ the same 8-bit samples, so about 42 dB is the quantization limit of the samples.
 
    * - Channel
      - S = 1
-     - S = 2 (the program)
-     - S = 3
+     - S = 2
+     - S = 3 (the program)
    * - single
      - 0, 39.0 dB
      - 0, 39.0 dB
@@ -182,9 +182,9 @@ the same 8-bit samples, so about 42 dB is the quantization limit of the samples.
      - 0, 36.5 dB
      - 0, 36.6 dB
 
-With two steps the review's two-path example (code 0 alone) is decided without error, but 16 codes on the same
-channel with no antenna diversity are not. That slot is kept in the ``twopath`` case as a known miss. On the other
-channels two steps cost 5 to 17 dB of soft SNR against the converged factor, which matters once noise is present.
+Two steps decide the review's two-path example (code 0 alone) without error, but not 16 codes on the same channel
+with no antenna diversity. Three steps decide that slot too, and case ``twopath`` checks it. In floating point, three steps still cost 16 dB of
+soft SNR on ``twopath`` and 8 dB on ``uniform`` against the exact factor, which matters once noise is present.
 
 One Schur step of the model was compared with a double-precision block Cholesky of the same ``R0`` and ``R1`` (two
 blocks, ``uniform`` channel). The largest error of ``G_0`` is ``1.6e-3`` of the largest entry, of ``F_0`` ``1.8e-3``
@@ -519,43 +519,54 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The model counts one cycle per term and per ``mem`` start, and assumes these latencies. A write reaches its bank 8
-cycles after the last term of its row and group, 11 with ``scale``. A ``pivot`` holds the lanes for 12 cycles and adds
-6 to the write. Each operation starts once the writes of the one before have landed, and a write that meets a read of
-the same bank takes the cycle. The feedback unit starts a block of field 2 about 5 cycles after ``output2`` has
-written it and takes 33 cycles a block, and its last symbol leaves about 12 cycles after the end of block 0.
-The scheduler adds about 16 cycles in all.
+cycles after the last term of its row and group, 11 with ``scale``. A ``pivot`` adds 6 to the write of its group, and
+its scale pass takes one issue cycle once ``INV[r]`` is ready, while the next groups and rows go on. A group of the
+pivot's row ends no earlier than ``INV[r]``. The last term of a ``drain`` segment waits for the earlier rows of its own
+group (and in ``chol`` of group ``r/4``). Each operation starts once the writes of the one before have landed, and a
+write that meets a read of the same bank takes the cycle. The feedback unit starts a block of field 2 about 5 cycles
+after ``output2`` has written it and takes 33 cycles a block, and its last symbol leaves about 12 cycles after the end
+of block 0. The scheduler adds about 16 cycles in all.
 
-.. list-table:: Full-load slot (16 codes, two steps)
+.. list-table:: Full-load slot (16 codes, three steps, every step run)
    :header-rows: 1
 
    * - Operations
-     - Cycles
-   * - ``copy_a``, ``norm``
-     - 522, 259
+     - Model
+     - Engine (testbench run ``workload``)
    * - ``corr0``, ``corr1``
      - 2,492, 1,932
-   * - ``chol0``, ``solve0``, ``chol1``, ``solve1``
-     - 617, 706, 1,103, 706
+     - 2,493, 1,933
+   * - ``chol0``, ``solve0``
+     - 444, 641
+     - 468, 700
+   * - ``chol1``, ``solve1``, ``chol2``, ``solve2``
+     - 966, 641, 966, 641
+     - 1,003, 700, 1,003, 700
    * - ``inverse``, ``copy_h``, ``feedback``
-     - 374, 138, 556
+     - 356, 138, 556
+     - 413, 173, 557
    * - ``taps``, ``whiten``, ``copy_ht``
-     - 2,572, 652, 138
+     - 2,572, 652, 76
+     - 2,573, 653, 77
    * - ``lead1``, ``filter1``, ``output1``
-     - 141, 7,005, 1,065
+     - 141, 7,005, 893
+     - 142, 7,006, 894
    * - ``lead2``, ``filter2``, ``output2``
      - 269, 7,005, 893
+     - 270, 7,006, 894
    * - Program
-     - 29,145
-   * - Estimated ``bench_slot_cycles``
-     - 29,198
+     - 29,279
+     - 29,659
+   * - ``bench_slot_cycles``
+     - 29,332 (estimate)
+     - 29,782
 
-The estimate leaves about 800 cycles below the 30,000-cycle goal, and every further Schur step costs about 1,800
-cycles. The decisions of field 2 overlap ``output2``. A block of ``output2`` takes about 40 cycles against the feedback
-unit's 33, so only the decisions of block 0 follow the program. ``output2`` writes ``v`` to ``gen0``, which it does not
-read, so its writes cost no issue cycles, while 172 writes of ``output1`` meet reads of ``HT`` in the response bank.
-The engine takes about 480 cycles more than the model, mostly in the copy operations and in the rows that wait for
-``scale``. Holding the pivot group's results in the lanes while the next group starts would save about 190 cycles a
-step.
+Every Schur step after the first costs 1,607 cycles in the model and 1,703 in the engine. The decisions of field 2
+overlap ``output2``. A block of ``output2`` takes about 40 cycles against the feedback unit's 33, so only the decisions
+of block 0 follow the program. ``output2`` writes ``v`` to ``gen0`` and ``output1`` to the response bank, neither of
+which it reads, so their writes cost no issue cycles. The engine takes 380 cycles more than the model, mostly in the
+issue cycles of the scale passes (39 to 63 an operation) and in ``solve``, whose writes of ``F`` meet its own reads
+of ``F``.
 
 Reference model and test vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
