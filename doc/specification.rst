@@ -400,11 +400,12 @@ waits and the operations listed below.
      - 29,782
 
 In the testbench's workload run the program takes 29,659 cycles and the slot 29,782, 218 cycles under the goal. The
-engine still takes 380 cycles more than the model. Most of them are the issue cycles of the scale passes (39 to 63 an
-operation, which the model does not count) and the bank waits of ``solve``, whose writes of ``F`` meet its own reads of
-``F`` in ``gen0`` and ``gen1``. Further savings that release 1.3 does not take are the wait for the writes of the
-operation before where the next one does not read them (about 100 cycles over nine operations) and the fifth token of
-each pair of rows in ``copy_h`` (32 cycles).
+testbench fails a workload slot that takes any other number of cycles, so a change to the lane array's schedule must
+restate this table. The engine still takes 380 cycles more than the model. Most of them are the issue cycles of the
+scale passes (39 to 63 an operation, which the model does not count) and the bank waits of ``solve``, whose writes of
+``F`` meet its own reads of ``F`` in ``gen0`` and ``gen1``. Further savings that release 1.3 does not take are the wait
+for the writes of the operation before where the next one does not read them (about 100 cycles over nine operations) and
+the fifth token of each pair of rows in ``copy_h`` (32 cycles).
 
 The changes add about 1,000 cells to a netlist of about 65,000. The builder gains a 12-bit squarer, a 29-bit
 accumulator and the largest norm, and half-word write masks on ``gen0`` and ``gen1`` (two registers each). The lanes
