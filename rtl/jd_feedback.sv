@@ -590,6 +590,13 @@ module jd_feedback #(
 
 `ifndef SYNTHESIS
   // Check the unit in simulation
+  // Checks start at the first reset, since some simulations start registers at random values
+  bit checks_on = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_on <= 1'b1;
+  end
+
   int unsigned cycle_count;
   int unsigned code15_visible [2];
   logic        start_waited;
@@ -601,7 +608,7 @@ module jd_feedback #(
       start_waited <= 1'b0;
       block_held[0] <= 1'b0;
       block_held[1] <= 1'b0;
-    end else begin
+    end else if (checks_on) begin
       cycle_count <= cycle_count + 1;
 
       // Check the slot handshakes, buffer bounds and memory ownership

@@ -1979,9 +1979,16 @@ module jd_lane_array #(
     end
   end
 
+  // Checks start at the first reset, since some simulations start registers at random values
+  bit checks_on = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_on <= 1'b1;
+  end
+
   // Check one request for each bank in a cycle, and no read of a bank in its write cycle
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         int requests;
         requests = 0;
@@ -2018,24 +2025,24 @@ module jd_lane_array #(
 
   // Check every address against the regions of the program table
   always @(posedge clk) begin
-    if (rst_n && load && cand_a_en) begin
+    if (checks_on && rst_n && load && cand_a_en) begin
       assert ({1'b0, a_word} >= ra_lo && {1'b0, a_word} < ra_hi)
       else $error("jd_lane_array: op %0d a word %0d outside [%0d, %0d)", op, a_word, ra_lo, ra_hi);
     end
-    if (rst_n && load && phase == PHASE_TERM && !cand_copy) begin
+    if (checks_on && rst_n && load && phase == PHASE_TERM && !cand_copy) begin
       assert ({1'b0, x_word} >= rx_lo && {1'b0, x_word} < rx_hi && {1'b0, x_word} >= ry_lo && {1'b0, x_word} < ry_hi)
       else $error("jd_lane_array: op %0d b word %0d outside [%0d, %0d) or [%0d, %0d)", op, x_word, rx_lo, rx_hi,
                   ry_lo, ry_hi);
     end
-    if (rst_n && load && phase == PHASE_INIT) begin
+    if (checks_on && rst_n && load && phase == PHASE_INIT) begin
       assert ({1'b0, x_word} >= ri_lo && {1'b0, x_word} < ri_hi)
       else $error("jd_lane_array: op %0d init word %0d outside [%0d, %0d)", op, x_word, ri_lo, ri_hi);
     end
-    if (rst_n && wq_push && fields.pair) begin
+    if (checks_on && rst_n && wq_push && fields.pair) begin
       assert ({1'b0, res_paddr} >= rp_lo && {1'b0, res_paddr} < rp_hi)
       else $error("jd_lane_array: op %0d pair word %0d outside [%0d, %0d)", op, res_paddr, rp_lo, rp_hi);
     end
-    if (rst_n && wq_push && fields.rowd) begin
+    if (checks_on && rst_n && wq_push && fields.rowd) begin
       assert ({1'b0, res_zaddr} >= rz_lo && {1'b0, res_zaddr} + 10'd1 < rz_hi)
       else $error("jd_lane_array: op %0d row word %0d outside [%0d, %0d)", op, res_zaddr, rz_lo, rz_hi);
     end
@@ -2043,7 +2050,7 @@ module jd_lane_array #(
 
   // Check that the registered fields follow op
   always @(posedge clk) begin
-    if (rst_n && state != STATE_IDLE) begin
+    if (checks_on && rst_n && state != STATE_IDLE) begin
       assert (fields == table_fields)
       else $error("jd_lane_array: op %0d runs with the fields of another op", op);
     end
@@ -2056,7 +2063,7 @@ module jd_lane_array #(
   always @(posedge clk) begin
     if (!rst_n || state == STATE_OPEN) begin
       pushed_any <= 4'd0;
-    end else begin
+    end else if (checks_on) begin
       if (wq_push && fields.drain) begin
         assert (!pushed_any[result.grp] || result.row > pushed_row[result.grp])
         else $error("jd_lane_array: op %0d writes row %0d of group %0d after row %0d", op, result.row, result.grp,
@@ -2079,7 +2086,7 @@ module jd_lane_array #(
 
   // Check that no result arrives at a full queue
   always @(posedge clk) begin
-    if (rst_n && wq_push) begin
+    if (checks_on && rst_n && wq_push) begin
       assert (!(wq_valid[0] && wq_valid[1] && !wq_pop))
       else $error("jd_lane_array: write queue overflow in op %0d", op);
     end

@@ -45,13 +45,20 @@ module jd_rsqrt (
   assign below = $signed(value) < $signed(floor_value);
 
 `ifndef SYNTHESIS
+  // Checks start at the first reset, since some simulations start registers at random values
+  bit checks_on = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_on <= 1'b1;
+  end
+
   // Check that every input is positive after the floor
   logic [14:0] pivot;
 
   assign pivot = below ? floor_value[14:0] : value[14:0];
 
   always @(posedge clk) begin
-    if (rst_n && start && !busy) begin
+    if (checks_on && rst_n && start && !busy) begin
       assert (pivot != 15'd0)
       else $error("jd_rsqrt: input %0d is not positive after the floor %0d", $signed(value), $signed(floor_value));
     end

@@ -506,8 +506,15 @@ module jd_scheduler #(
 
 `ifndef SYNTHESIS
   // Check the slot sequence
+  // Checks start at the first reset, since some simulations start registers at random values
+  bit checks_on = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_on <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!lane_start || (fb_free && !fb_busy))
       else $error("jd_scheduler: lane start while the feedback unit holds its banks");
       assert (!push || room_one)

@@ -597,12 +597,19 @@ module suleja_jd #(
 
 `ifndef SYNTHESIS
   // Check that nothing else uses the generator banks while the builder owns them
+  // The checks start after the first core reset, since registers start at random values in some simulations.
+  bit core_reset_seen = 1'b0;
+
+  always @(negedge core_reset_n) begin
+    core_reset_seen <= 1'b1;
+  end
+
   always @(posedge core_clk) begin
-    if (core_reset_n && own_rsp_builder) begin
+    if (core_reset_seen && core_reset_n && own_rsp_builder) begin
       assert (!lane_en[BANK_GEN0] && !lane_en[BANK_GEN0 + 1] && !feedback_gen_en)
       else $error("suleja_jd: generator bank requested by another unit while the builder owns it");
     end
-    if (core_reset_n && builder_gen_en != 2'b00) begin
+    if (core_reset_seen && core_reset_n && builder_gen_en != 2'b00) begin
       assert (own_rsp_builder)
       else $error("suleja_jd: builder write to gen0 or gen1 outside its ownership");
     end
