@@ -181,7 +181,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 OWN_CHECKS := own-cells own-floorplan own-loop own-clock-tree own-timing-revisions reset-sim scan-sim
 
-.PHONY: own-checks clock-tree $(OWN_CHECKS)
+.PHONY: own-checks clock-tree cells-by-kind $(OWN_CHECKS)
 
 signoff: $(FLOW_BUILD)/final.odb rebuilt
 	@status=0; \
@@ -216,6 +216,11 @@ own-timing-revisions: $(FLOW_BUILD)/final.odb
 
 clock-tree: $(FLOW_BUILD)/cts.odb
 	FLOW_DB=$< FLOW_SDC=constraints/$(FLOW_BLOCK)_func.sdc $(FLOW_OPENROAD) scripts/report_clock_tree.tcl
+
+# Cells of a stage by kind, the routed database unless CELLS_DB names another
+CELLS_DB ?= $(FLOW_BUILD)/final.odb
+cells-by-kind:
+	FLOW_DB=$(CELLS_DB) $(FLOW_OPENROAD) scripts/report_cells_by_kind.tcl
 
 ci: bench coverage mutants unit place flow-check early
 
