@@ -520,6 +520,10 @@ from the level of their tree that arrives nearest the mean less 0.25 ns. One mor
 loads its level and slows the registers below it as well. In run F9 ``u_response_builder.ring[628]``, at the end of
 the gated tree that spans W2, arrived 0.767 ns after the mean at slow on the sign-off extraction. On run F8's clock
 tree the step moved 19 symbol-port registers to two buffers and narrowed the estimated spread from 0.498 to 0.396 ns.
+The placement estimate cannot see that register, though. It reads ``ring[628]`` 0.117 ns after the mean, because the
+routes of the ``ring_clk`` tree detour around the macros, while the global routes read it 0.664 ns late. The
+global-route stage therefore runs the same step again after its first global route, on the routes' parasitics, and
+routes again after a change (run record "Port-register step on routed clock wires").
 
 Sizes and margins
 -----------------

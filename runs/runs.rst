@@ -619,3 +619,25 @@ records only.
      - 91,230
      - 1.476
      - full-pass-r5
+   * - PT1
+     - F9's placement (commit b4d4045), clock-tree stage of release 1.2's flow
+     - clock tree, four threads; port registers -0.188 to +0.341 ns, +0.299 ns after the step
+     - -0.568
+     - -11.92
+     - not read
+     - not run
+     - not run
+     - 89,803
+     - 1.465
+     - clock-tree-port-step
+   * - PT2
+     - F9's clock trees (commit b4d4045), global-route stage with the port-register step
+     - global route, four threads; port registers +0.664 ns before the step, +0.255 ns after
+     - -0.050
+     - -0.05
+     - not read
+     - 0
+     - not run
+     - 89,803
+     - 1.461
+     - clock-tree-port-step

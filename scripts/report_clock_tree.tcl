@@ -101,7 +101,10 @@ if {$spef ne ""} {
         fail "no FLOW_SPEF given and the block's setup has no clock_wire_rc for the $corner corner"
     }
     puts "report_clock_tree: note  no FLOW_SPEF given, so wires are estimated from placement with the clock wire RC of the block's setup"
-    set_wire_parasitics
+    # Set this corner's values alone, since the session defines no named corner for set_wire_parasitics to take.
+    lassign $signal_wire_rc resistance capacitance
+    set_wire_rc -signal -resistance [expr {$resistance * $placement_wire_scale}] \
+        -capacitance [expr {$capacitance * $placement_wire_scale * [dict get $wire_cap_scale $corner]}]
     lassign [dict get $clock_wire_rc $corner] resistance capacitance
     set_wire_rc -clock -resistance $resistance -capacitance $capacitance
     estimate_parasitics -placement
@@ -316,6 +319,41 @@ foreach clock_name {core_clk apb_clk} {
 }
 close $arrivals
 puts "report_clock_tree: every sink's insertion delay is in $arrivals_path"
+
+# Report the registers on port paths against the mean arrival
+# Sign-off takes each register midway between its early and late arrival, as the constraints' port budgets do, and
+# allows a register on a port path 0.5 ns from the mean of its clock.
+set port_registers [port_path_registers]
+set ports_path $report_dir/port_registers_$corner.txt
+set arrivals_ports [open $ports_path w]
+puts $arrivals_ports "# clock register offset_from_mean_ns ($corner corner, midway between early and late)"
+foreach clock_name {core_clk apb_clk} {
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    if {[dict size $means] != 1} {
+        fail "$clock_name has no mean arrival at the $corner corner"
+    }
+    set mean [lindex [dict values $means] 0]
+    set offsets {}
+    dict for {pin pin_corners} $pins {
+        if {![dict exists $port_registers [sta::sta_to_db_inst [$pin instance]]]} continue
+        lappend offsets [list [sta::get_full_name $pin] [expr {([lindex [dict values $pin_corners] 0] - $mean) * 1e9}]]
+    }
+    if {[llength $offsets] == 0} {
+        fail "$clock_name clocks no register on a port path"
+    }
+    set offsets [lsort -real -index 1 $offsets]
+    lassign [lindex $offsets 0] early_pin early
+    lassign [lindex $offsets end] late_pin late
+    puts [format "report_clock_tree: %s %-8s registers on port paths %d, from %+.3f ns at %s to %+.3f ns at %s of the mean %.3f ns" \
+        $corner $clock_name [llength $offsets] $early $early_pin $late $late_pin [expr {$mean * 1e9}]]
+    dict set record ${clock_name}_port_register_early_ns [format %.3f $early]
+    dict set record ${clock_name}_port_register_late_ns [format %.3f $late]
+    foreach entry $offsets {
+        puts $arrivals_ports [format "%s %s %.4f" $clock_name {*}$entry]
+    }
+}
+close $arrivals_ports
+puts "report_clock_tree: every register on a port path is in $ports_path"
 
 # Report the hold slack at the SRAM inputs
 # Tied pins (A_BM, A_DLY and the BIST port) carry no timed path and are counted apart.

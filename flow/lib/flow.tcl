@@ -85,6 +85,196 @@ proc time_crossing_hold {path} {
     }
 }
 
+# Find the registers on port paths
+# Clocks, resets and test controls reach every register and are left out. The search follows the logic from each
+# other port to the first registers, and back from each output to the last.
+proc port_path_registers {} {
+    set block [ord::get_db_block]
+    set port_registers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in {core_clk apb_clk core_rst_n apb_rst_n scan_en test_mode}} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    dict set port_registers $inst 1
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+                        lappend nets [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $port_registers
+}
+
+# Measure the spread of the registers on port paths at slow
+proc port_register_spread {port_registers} {
+    set spread 0.0
+    foreach clock {core_clk apb_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set late -1e9
+        set early 1e9
+        dict for {pin pin_corners} $pins {
+            if {![dict exists $port_registers [sta::sta_to_db_inst [$pin instance]]]} continue
+            set offset [expr {([dict get $pin_corners slow] - [dict get $means slow]) * 1e9}]
+            set late [expr {max($late, $offset)}]
+            set early [expr {min($early, $offset)}]
+        }
+        puts [format "flow: %s registers on port paths from %+.3f to %+.3f ns of the mean at slow" $clock $early $late]
+        set spread [expr {max($spread, $late, -$early)}]
+    }
+    return $spread
+}
+
+# Bring the registers on port paths near the mean arrival
+# Registers later than port_register_spread at slow move to new buffers, named after the prefix, fed from the level of
+# their tree that arrives nearest the mean less the buffer's delay, and an earlier register gets delay buffers in front
+# of its clock pin. The refresh script brings the parasitics up to date after a change.
+proc move_port_registers {prefix refresh} {
+    global port_register_spread port_buffer_delay port_delay_step port_delay_buffer cts_root_buffer
+    set block [ord::get_db_block]
+    set split_master [[ord::get_db] findMaster $cts_root_buffer]
+    set port_registers [port_path_registers]
+    set spread_before [port_register_spread $port_registers]
+
+    # Choose a new driver for each register outside the spread
+    set moves [dict create]
+    set delays [dict create]
+    foreach clock {core_clk apb_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set mean [dict get $means slow]
+        dict for {pin pin_corners} $pins {
+            if {![dict exists $port_registers [sta::sta_to_db_inst [$pin instance]]]} continue
+            set offset [expr {([dict get $pin_corners slow] - $mean) * 1e9}]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$offset < -$port_register_spread} {
+                dict set delays $iterm [expr {int(ceil((-$offset - $port_register_spread / 2.0) / $port_delay_step))}]
+                continue
+            }
+            if {$offset <= $port_register_spread} continue
+
+            # Find the level of the tree that arrives nearest the mean less the buffer
+            set best ""
+            set best_error 1e9
+            set net [$iterm getNet]
+            while 1 {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set driver_inst [$driver getInst]
+                if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+                set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins [$driver_inst getName]/X] vertices] 0] rise] $name slow]
+                set error [expr {abs(($arrival - $mean) * 1e9 + $port_buffer_delay)}]
+                if {$net ne [$iterm getNet] && [llength [$net getITerms]] < 8 && $error < $best_error} {
+                    set best $net
+                    set best_error $error
+                }
+                set net [[$driver_inst findITerm A] getNet]
+                if {$net eq "NULL"} break
+            }
+            if {$best eq ""} {
+                puts [format "flow: %s is %.3f ns late at slow and has no earlier level to take" [sta::get_full_name $pin] $offset]
+            } else {
+                dict lappend moves $best $iterm
+            }
+        }
+    }
+
+    # Give each chosen level a buffer for every eight of its registers
+    set added {}
+    set rewired [dict create]
+    set port_buffers 0
+    dict for {net iterms} $moves {
+        for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+            set group [lrange $iterms $first [expr {$first + 7}]]
+            if {[llength [$net getITerms]] > 8} {
+                puts "flow: [$net getName] has no room for another load, [llength $group] registers stay"
+                continue
+            }
+            set x_sum 0
+            set y_sum 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+            set inst [odb::dbInst_create $block $split_master ${prefix}_$port_buffers]
+            set port_net [odb::dbNet_create $block ${prefix}_${port_buffers}_clk]
+            $port_net setSigType CLOCK
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $port_net
+            $inst setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+            $inst setPlacementStatus PLACED
+            foreach iterm $group {
+                dict set rewired $iterm [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            lappend added [list $inst $port_net]
+            puts "flow: ${prefix}_$port_buffers takes [llength $group] registers from [$net getName]"
+            incr port_buffers
+        }
+    }
+
+    # Delay each early register
+    set delay_buffers 0
+    dict for {iterm stages} $delays {
+        lassign [$iterm getAvgXY] found x y
+        set net [$iterm getNet]
+        dict set rewired $iterm $net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $port_delay_buffer] ${prefix}delay_$delay_buffers]
+            set delay_net [odb::dbNet_create $block ${prefix}delay_${delay_buffers}_clk]
+            $delay_net setSigType CLOCK
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $delay_net
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend added [list $inst $delay_net]
+            set net $delay_net
+            incr delay_buffers
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "flow: [dict size $port_registers] registers on port paths, $port_buffers new buffers on earlier levels, $delay_buffers delay buffers"
+
+    # Keep the change only where it narrows the spread
+    # A new branch loads its level with wire and a buffer, which slows the registers below that level as well.
+    if {[dict size $rewired] > 0} {
+        uplevel #0 $refresh
+        set spread_after [port_register_spread $port_registers]
+        if {$spread_after >= $spread_before} {
+            dict for {iterm net} $rewired {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            foreach pair $added {
+                lassign $pair inst net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+            }
+            uplevel #0 $refresh
+            puts [format "flow: spread %.3f ns against %.3f ns before, port registers left on the tree as built" $spread_after $spread_before]
+        } else {
+            puts [format "flow: spread %.3f ns against %.3f ns before" $spread_after $spread_before]
+        }
+    }
+}
+
 # Estimate wires per micron at every corner as the block's setup gives them
 # Global-route estimates read the per-layer and per-via values, placement estimates the per-micron ones. The clock
 # tree's placement estimates read the clock values, which are given per corner as extraction reads them.

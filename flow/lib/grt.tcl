@@ -35,6 +35,24 @@ if {[catch {global_route -congestion_iterations $grt_iterations -congestion_repo
     flow_fail "global route: $message"
 }
 estimate_parasitics -global_routing
+
+# Bring the registers on port paths near the mean arrival on the routes
+# Clock routes detour around the macros where a placement estimate runs straight. In run F9 the clock of
+# u_response_builder.ring[628] read 0.117 ns after the mean at slow on placement estimates, 0.664 ns on global routes
+# and 0.763 ns on the sign-off extraction, where the limit is 0.5 ns. The changed nets are routed incrementally, since
+# a second full global route in one session left the pins that legalization had moved without routes (EST-0026).
+global_route -start_incremental
+move_port_registers grtport {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_port.rpt {*}$congestion_flags
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_port.rpt {*}$congestion_flags
+# Cells made directly in the database leave the estimator's record of changed nets set, and repair_design then stops
+# on EST-0104 after a global-route estimate alone. A placement estimate first clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage grt_first
 
 # Repair on global-route parasitics
