@@ -1604,24 +1604,42 @@ module jd_lane_array #(
   assign result = tag_9;
 
   // Destination addresses of a result
+  // The strided terms are formed from the tag two stages ahead and the sums one stage ahead, each registered with
+  // its tag, since the affine sum from the result tag into the write queue was the longest path after routing in
+  // run R6 (-0.858 ns at slow). Every token of an operation has left the pipeline before the next operation opens, so
+  // the fields are those of the tags.
+  logic [1:0]  term_pgrp;
+  logic [11:0] pair_blk_term;
+  logic [11:0] pair_row_term;
+  logic [11:0] pair_grp_term;
+  logic [11:0] rowd_blk_term;
+  logic [11:0] rowd_row_term;
   logic [8:0]  res_paddr;
   logic [8:0]  res_zaddr;
   logic [3:0]  res_x;
   logic [3:0]  res_y;
-  logic [1:0]  res_pgrp;
   logic [11:0] pair_sum;
   logic [11:0] rowd_sum;
 
-  always_comb begin
-    res_pgrp = fields.split ? {1'b0, result.grp[1]} : result.grp;
-    pair_sum = affine({3'd0, fields.pair_base}, scaled({2'd0, result.blk}, fields.pair_blk),
-                      scaled(result.row, fields.pair_row), scaled({5'd0, res_pgrp}, fields.pair_grp), 12'd0, 12'd0);
-    rowd_sum = affine({3'd0, fields.rowd_base}, scaled({2'd0, result.blk}, fields.rowd_blk),
-                      scaled(result.row, fields.rowd_row), {9'd0, result.grp, 1'b0}, 12'd0, 12'd0);
-    res_paddr = pair_sum[8:0];
-    res_zaddr = rowd_sum[8:0];
-    res_x = physical((fields.split & result.grp[0]) ? fields.pair_x2 : fields.pair_x);
-    res_y = physical((fields.split & result.grp[0]) ? fields.pair_y2 : fields.pair_y);
+  assign term_pgrp = fields.split ? {1'b0, tag_7.grp[1]} : tag_7.grp;
+
+  always_ff @(posedge pipe_clk) begin
+    pair_blk_term <= scaled({2'd0, tag_7.blk}, fields.pair_blk);
+    pair_row_term <= scaled(tag_7.row, fields.pair_row);
+    pair_grp_term <= scaled({5'd0, term_pgrp}, fields.pair_grp);
+    rowd_blk_term <= scaled({2'd0, tag_7.blk}, fields.rowd_blk);
+    rowd_row_term <= scaled(tag_7.row, fields.rowd_row);
+  end
+
+  assign pair_sum = affine({3'd0, fields.pair_base}, pair_blk_term, pair_row_term, pair_grp_term, 12'd0, 12'd0);
+  assign rowd_sum = affine({3'd0, fields.rowd_base}, rowd_blk_term, rowd_row_term, {9'd0, tag_8.grp, 1'b0}, 12'd0,
+                           12'd0);
+
+  always_ff @(posedge pipe_clk) begin
+    res_paddr <= pair_sum[8:0];
+    res_zaddr <= rowd_sum[8:0];
+    res_x <= physical((fields.split & tag_8.grp[0]) ? fields.pair_x2 : fields.pair_x);
+    res_y <= physical((fields.split & tag_8.grp[0]) ? fields.pair_y2 : fields.pair_y);
   end
 
   // Queue results for writing
