@@ -707,13 +707,13 @@ Size
 ~~~~
 
 ``LANES`` is 4, the smallest value that meets the throughput target (three lanes cannot). The first full synthesis of
-the complete RTL with four lanes gave about 65,000 logic cells (70,160 cells with 5,273 buffers that the floorplan step
-removes), against the planned 32,000. The planned size is therefore restated here as about 65,000 cells, and five lanes
-would move further from the plan. The difference comes from the flip-flops of the pipelined lanes and operand network
-(8,954 scan flip-flops in all), the feedback unit at about 16,000 cells against its budget of 6,000, and the lane
-array's sequencer and operand selects at about 13,000. At RTL freeze the netlist has 67,448 cells by the flow's count
-(67,409 by the sign-off command's), after the job table's registered fields were flattened into the lane array; the
-table below gives that netlist.
+the complete RTL with four lanes gave about 65,000 logic cells against the planned 32,000, so the planned size is
+restated here as about 65,000 to 70,000 cells, and five lanes would move further from the plan. The difference comes
+from the flip-flops of the pipelined lanes and operand network, the feedback unit at about 16,000 cells against its
+budget of 6,000, and the lane array's sequencer and operand selects. Release 1.3 adds about 3,000 cells to release
+1.2's 65,355: the response builder's pair copy and squared norm (about 1,300) and the lane array's held pivot
+accumulators, ``INV`` waits and group counts (about 1,400). The table gives release 1.3's netlist as run R6
+synthesized it (commit 48b1ae5).
 
 .. list-table::
    :header-rows: 1
@@ -721,21 +721,218 @@ table below gives that netlist.
    * - Unit
      - Cells at synthesis
    * - ``u_lane_array`` (four ``jd_lane``, rsqrt, sequencer, operand network)
-     - 38,181
+     - 38,593
    * - ``u_feedback``
-     - 16,163
+     - 15,859
    * - ``u_response_builder``
-     - 4,568
+     - 5,551
    * - ``u_scheduler``
-     - 2,159
+     - 1,973
    * - ``u_symbol_out``
-     - 2,049
+     - 1,884
    * - ``u_apb_regs``
-     - 1,817
+     - 1,691
    * - ``u_sample_writer``
-     - 646
+     - 659
    * - Ten SRAM wrappers
-     - 149 to 150 each
+     - 149 to 151 each
+
+Synthesis maps without ABC's buffering (from commit d2057bb), so the netlist holds no buffer, and the flow adds the
+buffering, the clock trees and the tie cells later. The table below gives every stage's database by kind. You can print
+it for any database or synthesized netlist with ``make cells-by-kind CELLS_DB=PATH``. The script sorts each instance by
+its master and by the name that the adding step gives it, and it fails on a master or a name that it does not know. The
+cell count is the flow's own figure, which leaves out the ten SRAM macros and the fill cells (126,054 in R6's final
+database).
+
+.. list-table:: Cells by kind at each stage, run R6 (release 1.3 netlist)
+   :header-rows: 1
+
+   * - Kind
+     - Synthesis
+     - Floorplan
+     - Place
+     - Clock tree
+     - Global route
+     - Route
+     - ECO
+     - Final
+   * - Logic from synthesis
+     - 58,840
+     - 58,840
+     - 58,840
+     - 58,840
+     - 58,840
+     - 58,840
+     - 58,840
+     - 58,840
+   * - Flip-flops, scan
+     - 0
+     - 9,461
+     - 9,461
+     - 9,461
+     - 9,461
+     - 9,461
+     - 9,461
+     - 9,461
+   * - Flip-flops, plain
+     - 9,461
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Clock gates
+     - 74
+     - 74
+     - 74
+     - 74
+     - 74
+     - 74
+     - 74
+     - 74
+   * - Tie cells
+     - 2
+     - 10,788
+     - 10,781
+     - 10,781
+     - 10,781
+     - 10,781
+     - 10,781
+     - 10,781
+   * - Port buffers
+     - 0
+     - 0
+     - 229
+     - 229
+     - 229
+     - 229
+     - 229
+     - 229
+   * - Buffers from timing-driven placement
+     - 0
+     - 0
+     - 8,446
+     - 8,440
+     - 8,440
+     - 8,440
+     - 8,440
+     - 8,440
+   * - Buffers from electrical repair
+     - 0
+     - 0
+     - 1,076
+     - 1,249
+     - 1,286
+     - 1,286
+     - 1,290
+     - 1,290
+   * - Buffers from setup repair
+     - 0
+     - 0
+     - 0
+     - 0
+     - 12
+     - 12
+     - 12
+     - 12
+   * - Channel mouth buffers
+     - 0
+     - 0
+     - 567
+     - 605
+     - 605
+     - 605
+     - 605
+     - 605
+   * - Scan port buffers and retiming inverter
+     - 0
+     - 0
+     - 17
+     - 17
+     - 17
+     - 17
+     - 17
+     - 17
+   * - Clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 2,233
+     - 2,233
+     - 2,233
+     - 2,233
+     - 2,233
+   * - Clock tree dummy loads
+     - 0
+     - 0
+     - 0
+     - 844
+     - 844
+     - 844
+     - 844
+     - 844
+   * - Clock buffers of the flow's own steps
+     - 0
+     - 0
+     - 0
+     - 67
+     - 67
+     - 67
+     - 67
+     - 67
+   * - Hold buffers
+     - 0
+     - 0
+     - 0
+     - 463
+     - 463
+     - 463
+     - 1,317
+     - 1,317
+   * - Antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 408
+     - 432
+     - 458
+     - 458
+   * - ECO stage cells
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 89
+     - 89
+   * - Cell count
+     - 68,377
+     - 79,163
+     - 89,492
+     - 93,304
+     - 93,761
+     - 93,785
+     - 94,758
+     - 94,758
+
+No stage adds a latch, a decap or a tap cell. Resizing changes masters but not kinds, so the logic row stays constant.
+
+The floorplan stage adds 10,786 cells, all of them tie cells. ``repair_tie_fanout`` gives every tied pin a tie cell of
+its own and removes the two shared tie cells of synthesis. Most of them (7,926 in R6's routed database) hold the reset
+of a flip-flop that has none in the RTL, since every flip-flop of the kit has a ``RESET_B`` pin. The others hold the
+SRAMs' BIST pins (1,414), ``A_BM`` and ``A_DLY`` (522), and logic inputs. The scan swap that follows changes the
+masters of 9,461 flip-flops and adds no cell.
+
+The placement stage adds about 10,300 cells that synthesis leaves out. The repair inside timing-driven global placement
+inserts 8,446 buffers, mainly for fanout, since about 1,500 nets of the netlist drive more than the fanout limit of
+eight. The clock-tree stage adds 3,144 clock cells, 844 of them dummy loads that the tree builder uses to balance its
+branches, and 463 hold buffers. The ECO stage adds 854 more hold buffers, because the extracted wires read hold short
+at the fast corner, and 89 cells of its own. In release run R5 (release 1.2) the same stages added 10,542, 10,209,
+3,631, 468, 43 and 982 cells.
 
 Approved cells
 --------------

@@ -641,3 +641,25 @@ records only.
      - 89,803
      - 1.461
      - clock-tree-port-step
+   * - R6
+     - commit 48b1ae5 (release 1.3, three Schur steps), clean checkout
+     - sign-off: SIGNOFF FAIL on slack alone (28 checks passed); the timing script misses setup at slow in func
+     - -0.091 on 0.1.3, -0.329 on 0.1.4 (sign-off parasitics)
+     - -0.09 on 0.1.3, -0.74 on 0.1.4
+     - +0.112 on 0.1.3, +0.076 on 0.1.4
+     - 0
+     - 0
+     - 94,758
+     - 1.520
+     - full-pass-r6
+   * - T7
+     - commit 406df3c (write queue address a stage earlier, port-register step in global routing), clean checkout
+     - global route, six threads; port registers +0.363 ns before the step, +0.332 ns after
+     - -0.290
+     - -3.09
+     - not read
+     - 0
+     - not run
+     - 94,039
+     - 1.521
+     - full-pass-r6

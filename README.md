@@ -12,6 +12,15 @@ channels along the macros' pin edges, and fill cells cover the remaining rows.
 
 ## Releases
 
+Release 1.3 is in progress on main and is not signed off. It raises the Schur step cap from 2 to 3, so that the
+16-code slot of case `twopath` is decided without error (37 wrong decision components at two steps, none at three), and
+pays for the third step in the engine (specification, section Three Schur steps): the workload slot takes 29,782
+cycles against the goal of 30,000. Its trial run R6 (commit 48b1ae5, clean checkout, `make signoff
+SIGNOFF_FLAGS=--record`) ended in SIGNOFF FAIL on one check, `slack`, with every other check passing, the bench,
+netlist simulations, coverage and mutants among them (run record "Full pass R6 (release 1.3 trial)"). Commit 406df3c
+moves R6's failing path, the write queue's destination address in the lane array, a pipeline stage earlier. No run of
+that commit has passed sign-off yet, so release 1.2 stays the signed-off release, and main's RTL differs from it.
+
 Release 1.2 is commit f32c23f (RTL, constraints and flow of commit c6e98a6), signed off by run R5 with **SIGNOFF
 PASS**. R5 built it from a clean checkout with an empty build folder (`make signoff SIGNOFF_FLAGS=--record`): 29
 checks of the sign-off command passed and five were not applicable (lock, frozen, levels, faults, record), and every
@@ -101,12 +110,33 @@ Closed in runs R1, R4 and R5, since run F8:
 - The approved list follows the qualification's five rules exactly (61 cells), and the block's own choice to leave
   `sg13g2_lgcp_1` unused stands in its don't-use list with its reason.
 
+Release 1.3 on main (figures from the testbench on the commit that carries this README, and from run R6 on commit
+48b1ae5):
+
+- Three Schur steps decide the 16-code slot of case `twopath` with 0 wrong decision components of 1,408 on the RTL
+  (bench run `twopath`, which judges every decision against the symbols sent) and on the synthesized and routed
+  netlists of R6 (`gatesim`, eight runs). The pending row `twopath_decisions` is removed.
+- `bench_slot_cycles` is 29,782 against 30,000, from workload slots that run all three steps and solves; the testbench
+  fails a workload slot of any other length. The response builder now writes the pair copy `a` and gives `NSH`, and the
+  lane array holds pivot groups while it issues and drains per group (specification, section Three Schur steps;
+  design review rows V1 to V10).
+- R6 failed only `slack`, on the write queue's address sum (-0.091 ns on 0.1.3 and -0.329 ns on 0.1.4 at slow).
+  Commit 406df3c moves the sum a pipeline stage earlier. Trial T7 of it reached global route with 0 overflow and
+  -0.290 ns before the later stages' repair, but it has not been routed or signed off.
+- The cells by kind at every stage are in the specification's section Size (`make cells-by-kind`), with R6's netlist.
+  The floorplan stage's 10,786 added cells are tie cells, one per tied pin, most of them on the resets of flip-flops
+  without a reset in the RTL.
+- The port-register step now also runs in the global-route stage, on routes that show the detours which placement
+  estimates miss (trials PT1 and PT2 on F9's tree: the late register went from +0.664 to +0.255 ns of the mean). It
+  has not yet been routed or signed off.
+- The ECO stage's first-round loss in R5 was traced to a resized cell that the legalizer moved 54 um across the band
+  gap into a channel mouth, whose input nets the router then detoured. A fix is under trial and not on main.
+  Repairing data transitions to a margin under the 1.0 ns limit is part of that change and also not on main.
+
 Open, with their figures in `signoff/pending`:
 
 - The SRAM lead is 1.888 ns at slow in R5, above the planned 1.1 ns (figures table); SRAM input hold and setup are
   met.
-- The 16-code two-path slot has 37 wrong decision components at two Schur steps. Three steps decide it without error
-  and would cost about 1,800 cycles a slot (specification, section Step count of the two-path slot).
 - The midamble case meets its 1-LSB bound only in the first decided block of each field.
 - Mutants 2, 13 and 104 survive the bench, since they change no port in any reachable state (2, 104) or only a
   macro's read enable (13). Each fails a unit test, which the mutants check does not run.
@@ -119,9 +149,12 @@ section Release bars).
 
 Weaknesses noticed and not changed:
 
-- The clock-tree stage's step for registers on port paths has not yet changed a tree: in R4 and R5 its buffers widened
-  the estimated spread (0.326 to 0.386 ns), so it kept the tree as built, and sign-off read a port skew of 0.273 ns in
-  R5.
+- The clock-tree stage's step for registers on port paths cannot see late registers whose clock routes detour around
+  the macros, since it judges placement estimates. In R4 and R5 it kept the tree as built, and sign-off read a port
+  skew of 0.273 ns in R5 and 0.345 ns in R6. The repeat of the step in the global-route stage (above) is meant for
+  this and is not yet proven through sign-off.
+- Simulation checks inside the RTL stopped a run from random register values before the bench had reset the block
+  (the signed-off release 1.2 has the same checks). They now start at the first core reset.
 - R5's setup margin on revision 0.1.4 is +0.034 ns at slow (`u_feedback.read_select_q[1]` to
   `u_feedback.partial_im_q[10]`), and its worst data transition is 0.997 ns against the 1.0 ns limit.
 - The ECO stage's first round in R5 read -1.722 ns at slow after rerouting, from -0.416 ns before it; its second round
