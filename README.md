@@ -60,7 +60,7 @@ itself reads revision 0.1.3.
 | Synthesized against routed netlist | equivalent | pass (6 of 6) | R5, `equiv` |
 | Starting utilization | 52% | 52.0% at freeze (core 2,599.68 by 1,629.18 um); 51.9% on the synthesized netlist of R1, R4 and R5 (floorplan check), 62.4% routed with fill excluded | R5 |
 | Die area | at most 4,320,400 um2 | 4,320,324 um2 (2,619.68 by 1,649.18 um) | R5, `goals` |
-| Cells | planned 32,000 | 65,355 at synthesis, without ABC's buffers, which the floorplan stage removes (specification, section Size); 91,230 routed | R5, `size` |
+| Cells | planned 32,000 | 65,355 at synthesis, which holds no buffer (specification, section Size); 91,230 routed | R5, `size` |
 | Cells outside the approved list | zero in the routed netlist | zero in the routed netlist and database; the approved list holds 61 cells | R5, `make own-cells` |
 | Global route | no overflow | 0 on every layer | R5 |
 | Routing | no violation | pass, 0 router violations | R5, `routing` |
@@ -196,6 +196,7 @@ write a patched copy of the cells they use into `build/` at run time.
 | `make own-timing-revisions` | Setup, hold and data transitions on both standard-cell Liberty revisions, from the sign-off parasitics |
 | `make own-loop`, `make clock-tree` | Decision-loop length, and the clock-tree and SRAM hold report on the tree |
 | `make picture` | The layout picture of the placed database |
+| `make cells-by-kind CELLS_DB=PATH` | The cells of a database or synthesized netlist by kind |
 
 Each stage of the flow keeps a stamp with the hashes of its inputs and reruns only when one of them changes. The
 block's setup file is an input of every stage, so a change to any setting reruns the flow from synthesis.
