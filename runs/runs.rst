@@ -663,3 +663,60 @@ records only.
      - 94,039
      - 1.521
      - full-pass-r6
+   * - E2
+     - first form of the ECO trial changes (resized cells restored after legalization), ECO stage on R5's routed database
+     - ECO round 1, second pass: stopped on an overlap after the second legalization (DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - eco-trials-1.3
+   * - E3
+     - ECO trial changes, ECO stage on R5's routed database (resized cells that do not fit restored before legalization,
+       data transitions repaired to 0.9 ns)
+     - ECO round 3: stopped on RSZ-0074; round 1 routed -0.174 ns (R5: -1.722 ns), round 2 routed -0.193 ns
+     - -0.193 (flow extraction, round 2)
+     - -0.26
+     - +0.056
+     - 0
+     - 0 router violations
+     - 91,427
+     - not measured
+     - eco-trials-1.3
+   * - G17
+     - ECO trial changes, global-route stage with repair 15% under the transition limit, from R5's clock-tree database
+     - global route (not detail-routed)
+     - -0.394
+     - -3.10
+     - not measured
+     - 0
+     - not run
+     - 90,286
+     - not measured
+     - eco-trials-1.3
+   * - E4
+     - final form of the ECO trial changes, ECO stage on R5's routed database on 4 threads (parasitics source kept on placement after
+       repair_timing, resized cells given room in their rows)
+     - ECO stage done; rounds routed -0.024, +0.031 and +0.030 ns
+     - +0.030 (flow extraction)
+     - 0.00
+     - +0.100
+     - 0
+     - 0 router violations
+     - 91,425
+     - not measured
+     - eco-trials-1.3
+   * - E5
+     - final form of the ECO trial changes, ECO stage on R6's routed database on 4 threads, as E4
+     - ECO stage done; rounds routed -0.655, -0.754 and -0.622 ns (R6's own stage -0.376, -0.339 and -0.329 ns)
+     - -0.622 (flow extraction)
+     - -2.35
+     - +0.080
+     - 0
+     - 0 router violations
+     - 94,910
+     - not measured
+     - eco-trials-1.3

@@ -130,8 +130,11 @@ Release 1.3 on main (figures from the testbench on the commit that carries this 
   estimates miss (trials PT1 and PT2 on F9's tree: the late register went from +0.664 to +0.255 ns of the mean). It
   has not yet been routed or signed off.
 - The ECO stage's first-round loss in R5 was traced to a resized cell that the legalizer moved 54 um across the band
-  gap into a channel mouth, whose input nets the router then detoured. A fix is under trial and not on main.
-  Repairing data transitions to a margin under the 1.0 ns limit is part of that change and also not on main.
+  gap into a channel mouth, whose input nets the router then detoured. Trials E2 to E5 fixed the first round on R5's
+  database (-0.024 ns against -1.722 ns, and setup met after two rounds) and kept every data transition under 0.90 ns,
+  but on R6's database the stage ended at -0.622 ns, behind release 1.2's stage (-0.329 ns). The changes, with the
+  repair to 10% under the 1.0 ns transition limit, are therefore not on main (run record "ECO trials for release
+  1.3", with the changes as `runs/eco-trials-1.3.patch`).
 
 Open, with their figures in `signoff/pending`:
 
