@@ -166,7 +166,7 @@ Weaknesses noticed and not changed:
   channel: on R2's routed database `u_sample_writer.wr_wdata[62]` still slewed 181 ps at slow behind its first buffer
   and needed a second.
 - The lock check is not applicable in a clone outside the project folder, where R5 ran; `signoff run --only lock` in the
-  project folder passes 3 of 3 on the commit that carries this README.
+  project folder passes 2 of 2 on the commit that carries this README.
 
 The flow runs from synthesis through scan stitching, the clock trees with the early SRAM branch and the APB delay,
 global routing with antenna diodes, detailed routing, the ECO stage, fill and GDS. Placement, clock trees and global
