@@ -163,8 +163,10 @@ and the model. Each row states the design as it now stands, and open rows say so
      - A slot whose set ends early, runs long or never comes keeps its sample buffer, and every later slot is dropped.
      - High
      - Slots are detected in the order they started. A bad set drops its slot (trailer status 0x12). A slot still
-       waiting is dropped when a later header is accepted or a later ``smp_first`` needs its buffer.
-     - Scheduler unit test (bad sets, older slot without its set), bench run ``drops``.
+       waiting is dropped when a later header is accepted, when a later ``smp_first`` needs its buffer, or, at the
+       head of the slot order, when a later ``smp_first`` finds fewer than two free places.
+     - Scheduler unit test (bad sets, older slot without its set, sets that never come, free buffer with one place),
+       bench run ``drops``.
    * - S3
      - Codes 17 to 25 dB below the strongest clip ``H`` without a floor flag and corrupt the other codes.
      - High

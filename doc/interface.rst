@@ -143,16 +143,20 @@ word of the slot. The block reads it with ``smp_first``, and also with the first
 slot start (see below).
 
 The block stores a slot in one of two sample buffers. It drops a slot, counts it in ``DROP_COUNT`` and sets ``STATUS``
-bit 1 in these cases.
+bit 1 in the cases below. At a ``smp_first`` the first four apply in this order, and one ``smp_first`` can drop two
+slots, each counted once.
 
-* A new ``smp_first`` arrives before the slot's 864th word. The cut slot is dropped and the new slot takes its buffer.
-* A ``smp_first`` finds no free buffer. If a buffer holds a complete slot whose estimate set has not been accepted, the
-  older such slot is dropped and the new slot takes its buffer. Otherwise the new slot is dropped.
-* A ``smp_first`` that does not cut a slot short finds fewer than two free places in the slot order (see Symbol
-  port). The new slot is dropped.
-* Words arrive with no slot started, which happens only after a core reset. The run of such words up to the next
-  ``smp_first`` counts as one dropped slot, whose trailer carries the ``smp_slot`` value of the run's first word.
-* A complete slot is still waiting for its estimate set when a later slot's header is accepted.
+1. A new ``smp_first`` arrives before the slot's 864th word. The cut slot is dropped and the new slot takes its buffer.
+2. A ``smp_first`` finds fewer than two free places in the slot order (see Symbol port), and the slot at the head of the
+   order is complete and still waits for its estimate set. That slot is dropped, even when the new slot is then
+   dropped for want of places.
+3. A ``smp_first`` that does not cut a slot short finds fewer than two free places. The new slot is dropped.
+4. A ``smp_first`` that does not cut a slot short finds no free buffer. If a buffer holds a complete slot whose
+   estimate set has not been accepted, the older such slot is dropped and the new slot takes its buffer. Otherwise
+   the new slot is dropped.
+5. Words arrive with no slot started, which happens only after a core reset. The run of such words up to the next
+   ``smp_first`` counts as one dropped slot, whose trailer carries the ``smp_slot`` value of the run's first word.
+6. A complete slot is still waiting for its estimate set when a later slot's header is accepted.
 
 Words after the 864th, and the rest of a slot that was dropped while it filled, are ignored up to the next
 ``smp_first``. The estimate side can drop a slot too (see Estimate port).
@@ -543,14 +547,15 @@ the clock named.
      - The samples go to the other sample buffer. Detection of the new slot starts after the slot before has left the
        feedback unit and the new slot's set has been built.
    * - A ``smp_first`` with no free sample buffer
-     - The older complete slot still waiting for its set is dropped and the new slot takes its buffer. If no slot
-       waits, the new slot is dropped at its ``smp_first``.
+     - Rules 2 to 4 of Sample stream, in that order: with two free places the older complete slot still waiting for
+       its set is dropped and the new slot takes its buffer, and if no slot waits, the new slot is dropped.
    * - A set that ends early or runs long
      - Its slot is dropped with trailer status 0x12 and ``STATUS`` bits 1 and 4. A header that ended the set early is
        judged next.
    * - A set that never comes
-     - The slot waits until a later slot's header is accepted or a later ``smp_first`` needs its buffer, and is then
-       dropped with trailer status 0x02.
+     - The slot waits until a later slot's header is accepted, a later ``smp_first`` needs its buffer, or a later
+       ``smp_first`` finds fewer than two free places while the slot heads the slot order. It is then dropped with
+       trailer status 0x02.
    * - ``sym_ready`` low while the symbol buffer is full
      - The feedback unit pauses and no word is lost. The lane array finishes the slot's job program, the next header
        is held, and the sample port goes on storing slots and dropping them by the rules above.

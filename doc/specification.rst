@@ -34,8 +34,10 @@ For slot ``s`` the work runs in this order.
    the lane array has written it, and sends soft symbols and a trailer word to the symbol port. The sample buffer is
    free again when the job program ends, and the response buffer when the trailer has entered the symbol buffer.
 
-A slot that cannot be completed is dropped and still gets a trailer, in its place in the order. The interface document
-gives the drop rules and what is seen at the ports.
+A slot that cannot be completed is dropped and counted. It gets a trailer in its place in the order when it holds a
+place. A complete slot whose set never comes is dropped by a later accepted header, by a later slot that needs its
+buffer, or, at the head of the order, by a later slot that finds fewer than two free places, so that no input stops
+the order. The interface document gives the drop rules and what is seen at the ports.
 
 Interface
 ---------

@@ -24,6 +24,7 @@ module jd_apb_regs (
   input  logic        ev_slot_done,
   input  logic [7:0]  ev_done_slot,
   input  logic        ev_drop,
+  input  logic        ev_drop_second,
   input  logic        ev_drop_noset,
   input  logic        ev_pivot,
   input  logic [15:0] ev_pivot_codes,
@@ -97,6 +98,8 @@ module jd_apb_regs (
   logic        ship;
   logic [5:0]  event_bits;
   logic        drop_event;
+  logic [1:0]  drop_events;
+  logic [16:0] pending_drop_sum;
   logic        any_event;
   logic [5:0]  pending_sticky;
   logic [15:0] pending_drops;
@@ -236,6 +239,9 @@ module jd_apb_regs (
   assign event_bits = {ev_set_taken, ev_est_discard, ev_pivot & (ev_pivot_codes != 16'd0), ev_drop_noset, ev_drop,
                        ev_slot_done};
   assign drop_event = ev_drop | ev_drop_noset;
+  // A start can drop its own or the cut slot together with a waiting slot, so a cycle carries up to two drops
+  assign drop_events = {1'b0, drop_event} + {1'b0, ev_drop_second};
+  assign pending_drop_sum = {1'b0, pending_drops} + {15'd0, drop_events};
   assign any_event = ev_slot_done | drop_event | ev_pivot | ev_est_discard | ev_set_taken;
   assign status_idle = ~status_request & ~status_ack_core;
   assign ship = pending_change & status_idle;
@@ -251,14 +257,12 @@ module jd_apb_regs (
       pending_change <= 1'b0;
     end else if (ship) begin
       pending_sticky <= event_bits;
-      pending_drops <= {15'd0, drop_event};
+      pending_drops <= {14'd0, drop_events};
       pending_pivot <= ev_pivot;
       pending_change <= any_event;
     end else begin
       pending_sticky <= pending_sticky | event_bits;
-      if (drop_event & ~&pending_drops) begin
-        pending_drops <= pending_drops + 16'd1;
-      end
+      pending_drops <= pending_drop_sum[16] ? 16'hFFFF : pending_drop_sum[15:0];
       pending_pivot <= pending_pivot | ev_pivot;
       pending_change <= pending_change | any_event;
     end

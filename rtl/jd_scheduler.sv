@@ -16,6 +16,7 @@ module jd_scheduler #(
   output logic        ev_slot_done,
   output logic [7:0]  ev_done_slot,
   output logic        ev_drop,
+  output logic        ev_drop_second,
   output logic        ev_drop_noset,
   output logic        ev_pivot,
   output logic [15:0] ev_pivot_codes,
@@ -152,6 +153,8 @@ module jd_scheduler #(
   logic             noset;
   logic             stale;
   logic             drop_other;
+  logic [1:0]       wait_head;
+  logic             drop_wait;
   logic             end_now;
   logic             bad_set;
 
@@ -243,9 +246,23 @@ module jd_scheduler #(
   assign build_ack = end_now;
   assign bad_set = end_now & (active == A_BUILD) & ~build_ok;
 
-  // Drop a started slot from the header side
-  assign drop_buffer = noset | drop_other | (bad_set & ~active_void);
-  assign drop_which = noset ? hit_buf : (drop_other ? other_buf : active_buf);
+  // Drop the slot at the head of the order when it waits for its set and a start finds fewer than two free places
+  // Without two free places every later slot is dropped at its start or takes over the place of the slot that it
+  // cuts, so no later header can drop the waiting slot, and it would hold every trailer behind it for ever. A
+  // waiting slot behind the head is kept, since the head leaves by itself. The start's own or cut slot is dropped
+  // in the same cycle, which ev_drop_second counts.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      wait_head[b] = waiting[b] & (buf_entry[b] == head);
+    end
+  end
+
+  assign drop_wait = (slot_start | slot_drop_new) & ~room_two & (wait_head[0] | wait_head[1]);
+
+  // Drop a started slot from the header side, or a waiting slot at a start
+  // Header decisions and builder results wait for cycles without slot events, so at most one source drops.
+  assign drop_buffer = noset | drop_other | (bad_set & ~active_void) | drop_wait;
+  assign drop_which = drop_wait ? wait_head[1] : (noset ? hit_buf : (drop_other ? other_buf : active_buf));
   assign drop_noset = noset;
   assign drop_badset = bad_set;
   assign stop_fill = drop_buffer & (buf_state[drop_which] == B_FILLING);
@@ -481,6 +498,7 @@ module jd_scheduler #(
     if (!rst_n) begin
       ev_slot_done <= 1'b0;
       ev_drop <= 1'b0;
+      ev_drop_second <= 1'b0;
       ev_drop_noset <= 1'b0;
       ev_pivot <= 1'b0;
       ev_est_discard <= 1'b0;
@@ -488,6 +506,7 @@ module jd_scheduler #(
     end else begin
       ev_slot_done <= fb_slot_done & (active == A_FEEDBACK);
       ev_drop <= drop_now;
+      ev_drop_second <= drop_wait;
       ev_drop_noset <= drop_noset;
       ev_pivot <= lane_done & (active == A_LANES);
       ev_est_discard <= discard_now;

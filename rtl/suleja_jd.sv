@@ -75,6 +75,7 @@ module suleja_jd #(
   logic        ev_slot_done;
   logic [7:0]  ev_done_slot;
   logic        ev_drop;
+  logic        ev_drop_second;
   logic        ev_drop_noset;
   logic        ev_pivot;
   logic [15:0] ev_pivot_codes;
@@ -105,6 +106,7 @@ module suleja_jd #(
     .ev_slot_done   (ev_slot_done),
     .ev_done_slot   (ev_done_slot),
     .ev_drop        (ev_drop),
+    .ev_drop_second (ev_drop_second),
     .ev_drop_noset  (ev_drop_noset),
     .ev_pivot       (ev_pivot),
     .ev_pivot_codes (ev_pivot_codes),
@@ -256,6 +258,7 @@ module suleja_jd #(
     .ev_slot_done     (ev_slot_done),
     .ev_done_slot     (ev_done_slot),
     .ev_drop          (ev_drop),
+    .ev_drop_second   (ev_drop_second),
     .ev_drop_noset    (ev_drop_noset),
     .ev_pivot         (ev_pivot),
     .ev_pivot_codes   (ev_pivot_codes),

@@ -47,6 +47,7 @@ module tb_jd_apb_regs;
   logic        ev_slot_done = 1'b0;
   logic [7:0]  ev_done_slot = '0;
   logic        ev_drop = 1'b0;
+  logic        ev_drop_second = 1'b0;
   logic        ev_drop_noset = 1'b0;
   logic        ev_pivot = 1'b0;
   logic [15:0] ev_pivot_codes = '0;
@@ -80,7 +81,7 @@ module tb_jd_apb_regs;
   // Event log
   realtime     event_times [$];
   logic [5:0]  event_bits [$];
-  bit          event_drops [$];
+  int          event_drops [$];
   bit          event_slotted [$];
   logic [7:0]  event_slots [$];
   realtime     clear_times [6];
@@ -376,6 +377,7 @@ module tb_jd_apb_regs;
     logic [5:0] bits;
     ev_slot_done = 1'b0;
     ev_drop = 1'b0;
+    ev_drop_second = 1'b0;
     ev_drop_noset = 1'b0;
     ev_pivot = 1'b0;
     ev_est_discard = 1'b0;
@@ -384,18 +386,21 @@ module tb_jd_apb_regs;
       group = event_request || ($urandom_range(0, 999) < event_percent);
       if (drop_flood) begin
         ev_drop = 1'b1;
+        ev_drop_second = 1'($urandom);
       end else if (group) begin
         ev_slot_done = 1'b1;
         ev_done_slot = next_slot;
         ev_pivot = 1'b1;
         ev_pivot_codes = pivot_of(next_slot);
         ev_drop = event_request | 1'($urandom);
+        ev_drop_second = ev_drop & ($urandom_range(0, 3) == 0);
         ev_drop_noset = ($urandom_range(0, 3) == 0);
         ev_est_discard = ($urandom_range(0, 3) == 0);
         ev_set_taken = ($urandom_range(0, 3) == 0);
         next_slot++;
       end else if ($urandom_range(0, 999) < event_percent) begin
         ev_drop = 1'($urandom);
+        ev_drop_second = ev_drop & ($urandom_range(0, 3) == 0);
         ev_est_discard = 1'($urandom);
         ev_set_taken = 1'($urandom);
       end
@@ -404,7 +409,7 @@ module tb_jd_apb_regs;
       if (bits != 6'd0) begin
         event_times.push_back($realtime);
         event_bits.push_back(bits);
-        event_drops.push_back(ev_drop | ev_drop_noset);
+        event_drops.push_back(int'(ev_drop | ev_drop_noset) + int'(ev_drop_second));
         event_slotted.push_back(ev_slot_done);
         event_slots.push_back(ev_done_slot);
       end
@@ -472,8 +477,8 @@ module tb_jd_apb_regs;
     possible_drops = 0;
     last_certain = -1;
     foreach (event_times[index]) begin
-      if (event_drops[index] && event_certain(index)) certain_drops++;
-      if (event_drops[index] && event_possible(index)) possible_drops++;
+      if (event_certain(index)) certain_drops += event_drops[index];
+      if (event_possible(index)) possible_drops += event_drops[index];
       if (event_slotted[index] && event_certain(index)) last_certain = index;
     end
     certain_drops += drop_base;

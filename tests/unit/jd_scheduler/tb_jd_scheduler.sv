@@ -73,6 +73,7 @@ module tb_jd_scheduler;
   logic        ev_slot_done;
   logic [7:0]  ev_done_slot;
   logic        ev_drop;
+  logic        ev_drop_second;
   logic        ev_drop_noset;
   logic        ev_pivot;
   logic [15:0] ev_pivot_codes;
@@ -169,6 +170,7 @@ module tb_jd_scheduler;
     .ev_slot_done     (ev_slot_done),
     .ev_done_slot     (ev_done_slot),
     .ev_drop          (ev_drop),
+    .ev_drop_second   (ev_drop_second),
     .ev_drop_noset    (ev_drop_noset),
     .ev_pivot         (ev_pivot),
     .ev_pivot_codes   (ev_pivot_codes),
@@ -458,7 +460,7 @@ module tb_jd_scheduler;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      drops <= drops + int'(ev_drop);
+      drops <= drops + int'(ev_drop) + int'(ev_drop_second);
       drops_noset <= drops_noset + int'(ev_drop_noset);
       discards <= discards + int'(ev_est_discard);
       sets_taken <= sets_taken + int'(ev_set_taken);
@@ -950,6 +952,68 @@ module tb_jd_scheduler;
     expect_done(8'd23, 16'h0003);
     finish("burst", 60000);
     check(drops == 12, $sformatf("every short slot counted (%0d)", drops));
+
+    // Two complete slots that never get a set, with cut slots between them that fill the order behind the first.
+    // The start that finds no free buffer and one free place must drop the first waiting slot as well as itself.
+    $display("two slots without sets and cut slots between them");
+    clear_counts();
+    smp_gap = 0;
+    commit(16'h000f, 8'd60);
+    good_slot(8'd60);
+    for (int s = 61; s < 66; s++) begin
+      send_slot(8'(s), 0, 2 + 4 * (s - 61), 1'b1);
+    end
+    good_slot(8'd66);
+    fork
+      good_slot(8'd67);
+      good_set(8'd67);
+    join
+    fork
+      good_slot(8'd68);
+      good_set(8'd68);
+    join
+    fork
+      good_slot(8'd69);
+      good_set(8'd69);
+    join
+    for (int s = 60; s < 68; s++) begin
+      expect_drop(8'(s), ST_DROP);
+    end
+    expect_done(8'd68, 16'h000f);
+    expect_done(8'd69, 16'h000f);
+    finish("sets that never come", 80000);
+    check(drops == 8 && discards == 1, $sformatf("eight drops (%0d) and one discarded set (%0d)", drops, discards));
+
+    // The same with a free buffer: after a core reset with no commit, the header of the last complete slot drops it
+    // for want of a set and frees its buffer. The next start finds the buffer but one free place, and must drop the
+    // waiting slot at the head of the order.
+    $display("slot without a set at the head of the order, a free buffer and one free place");
+    clear_counts();
+    reset_core(2);
+    good_slot(8'd80);
+    for (int s = 81; s < 86; s++) begin
+      send_slot(8'(s), 0, 3, 1'b1);
+    end
+    fork
+      good_slot(8'd86);
+      good_set(8'd86);
+    join
+    check(drops_noset == 1 && u_sched.count == 7 && (u_sched.buf_state[0] == 0 || u_sched.buf_state[1] == 0),
+          "slot 86 dropped for want of a set, a buffer free and one place left");
+    good_slot(8'd87);
+    commit(16'h0003, 8'd88);
+    fork
+      good_slot(8'd88);
+      good_set(8'd88);
+    join
+    for (int s = 80; s < 86; s++) begin
+      expect_drop(8'(s), ST_DROP);
+    end
+    expect_drop(8'd86, ST_NOSET);
+    expect_drop(8'd87, ST_DROP);
+    expect_done(8'd88, 16'h0003);
+    finish("free buffer, one place", 60000);
+    check(drops == 8 && drops_noset == 1, $sformatf("eight drops (%0d), one for want of a set", drops));
 
     check(offer_faults == 0, $sformatf("%0d cycles offered a buffer that a slot still holds", offer_faults));
     check(offers_withheld > 0, "no cycle found both buffers held");
