@@ -200,6 +200,8 @@ inside 16 bits.
 
 The response builder forms ``b = sum_q code_k[q] h[c-q]`` exactly and stores ``round(b / 16)``, saturated to 12 bits
 and multiplied by 16, so the low four bits of every response are zero. Rounding adds 8 before the arithmetic shift.
+Chip ``q`` of code ``k`` is ``code_k[q] = (-1)^popcount(k AND q)`` times ``j^n``, where ``n`` is ``SCRAMBLE`` bits
+``2q+1:2q``. This is Walsh-Hadamard order, not the OVSF numbering of 3GPP TS 25.223.
 
 Every lane result that a later operation multiplies is stored the same way (option ``r12``), because truncating
 ``x[15:4]`` would bias every operand by half a step. The reciprocal square root is exact to the following integer

@@ -207,7 +207,9 @@ it waits in the input register with ``est_ready`` low until that set is done.
 ``est_ready`` falls for at least one cycle after every word taken, so the port takes at most one word every two
 cycles. After the eighth word of each code and antenna, the builder takes one more word and then holds ``est_ready``
 low while it computes that code's responses for the antenna: 128 cycles for an active code and 32 for a masked one. The
-midamble words go to the sample buffer at up to one word every two cycles, each waiting for a cycle in which the sample
+word after the ninth can be taken 132 cycles after the eighth (36 for a masked code), and no earlier than two cycles
+after the ninth. The last code of antenna 1 is computed while the midamble words arrive, so there is no pause after
+word 257. The midamble words go to the sample buffer at up to one word every two cycles, each waiting for a cycle in which the sample
 writer does not write a sample word. A full-load set takes about 4,630 cycles from its header to the end of the build.
 Words that the builder discards are taken at one word every two cycles.
 
@@ -236,8 +238,12 @@ whether it started or was dropped at once. The scheduler judges a header in this
      - Discarded with ``STATUS`` bit 4.
 
 The response buffer is in use from the acceptance of a slot's header until that slot's trailer has entered the symbol
-buffer. A header for the next slot is therefore held while the previous slot is built, detected and decided, however
-long ``sym_ready`` stays low.
+buffer, or, for a slot that is dropped, until its build has ended. A set whose slot is dropped before its build ends is
+still built to its end at the usual pace and is then discarded. A header for the next slot is therefore held while the
+previous slot is built, detected and decided, however long ``sym_ready`` stays low.
+
+The block ignores ``est_last`` on a header. If two stored slots carry the header's number, either can take it. The
+other is treated as a slot whose set has not come.
 
 After an accepted header, a set that ends early (``est_last`` before word 288, or ``est_first`` on one of words 1 to
 288) or runs long (no ``est_last`` on word 288) drops its slot with ``STATUS`` bits 1 and 4. A header that ends a set early is
@@ -290,7 +296,7 @@ Slot order and trailers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The block keeps the slots seen at the sample port in an order of 8 places, from their ``smp_first`` (or the first word
-of a headless run) until their trailer has left. Slots are detected in this order, and every trailer leaves in this
+of a headless run) until their trailer has entered the symbol buffer. Slots are detected in this order, and every trailer leaves in this
 order, so the trailer of a dropped slot waits behind the symbols of the slots before it.
 
 * A slot that starts needs two free places and takes one, unless it cuts the slot before it short. Without two free
@@ -340,7 +346,9 @@ and sends them to the core as one set. Reads never wait for the core.
      - ``SCRAMBLE``
      - RW
      - 0
-     - Bits 31:0, scrambling code, two bits per chip, chip ``q`` in bits ``2q+1:2q``
+     - Bits 31:0, scrambling code, two bits per chip, chip ``q`` in bits ``2q+1:2q``. Chip ``q`` of code ``k`` is
+       ``(-1)^popcount(k AND q)`` times ``j^n``, where ``n`` is ``SCRAMBLE`` bits ``2q+1:2q``. Codes are numbered in
+       Walsh-Hadamard order, not in the OVSF numbering of 3GPP TS 25.223.
    * - 0x014
      - ``FIRST_SLOT``
      - RW
@@ -406,11 +414,11 @@ Status bits
      - A pivot of the slot was below the floor
    * - 4
      - An estimate set was discarded: a stale header, a set that ended early or ran long, or a set whose slot was
-       dropped while it was built
+       dropped before its build ended (raised when the build ends)
      - The slot's own set ended early or ran long, so the slot was dropped
    * - 5
      - An accepted header made the pending set current
-     - This slot's header made the pending set current
+     - This slot was detected, and its header made the pending set current
 
 A header that finds no set sets bits 1 and 2 but not bit 4. Words discarded after a core reset set no bit.
 
@@ -420,7 +428,7 @@ pivot was below the floor in any Schur step of the slot. ``PIVOT_CODES`` changes
 slot's codes and ``LAST_SLOT`` still names the slot detected before it. ``DROP_COUNT`` counts each dropped slot once, a headless run as one slot.
 
 Core events reach ``STATUS``, ``DROP_COUNT``, ``PIVOT_CODES`` and ``LAST_SLOT`` through a status transfer across the
-clock domains. An event shows in the registers 3 to 16 ``apb_clk`` cycles after the core raises it, and ``apb_irq``
+clock domains. An event shows in the registers at the third to sixteenth ``apb_clk`` rising edge after the ``core_clk`` edge that raises it, and ``apb_irq``
 rises at the same edge as its ``STATUS`` bit. Every event arrives unless a core reset comes first.
 
 APB access
@@ -471,8 +479,8 @@ Set-up sets
 
 A write of 1 to ``COMMIT`` bit 0 copies ``CODE_MASK``, ``MOD_MASK``, ``NOISE``, ``SCRAMBLE`` and ``FIRST_SLOT`` into the
 transfer registers and raises a request to the core. The core loads the set on the request's synchronized rising edge
-and acknowledges it. Bit 0 reads 1 from the write until the acknowledge has returned to idle, about 32 ``core_clk``
-cycles. When bit 0 falls, bit 1 already shows the loaded set, unless a core reset came in between. A write of 0 to
+and acknowledges it. Bit 0 reads 1 from the write until the acknowledge has returned to idle, 5 to 7 ``apb_clk``
+cycles: it falls at the fifth to seventh ``apb_clk`` rising edge after the edge at which the write takes effect. When bit 0 falls, bit 1 already shows the loaded set, unless a core reset came in between. A write of 0 to
 bit 0 sends nothing.
 
 The core keeps two sets, the current one and a pending one. A loaded set becomes pending and replaces an older pending
@@ -500,7 +508,7 @@ minimum lengths. This table gives the effect of each reset alone on what you can
      - Kept. A transfer in flight ends as given under Requests that meet.
      - Cleared. A transfer in flight is aborted.
    * - ``COMMIT`` bit 1
-     - Falls 2 or 3 ``apb_clk`` cycles after the reset begins, and rises again if the core then loads a set in flight
+     - Falls at the second or third ``apb_clk`` rising edge after the reset begins, and rises again if the core then loads a set in flight
      - Reads 0 until the core's value has crossed the synchronizer again (see Requests that meet)
    * - ``STATUS``, ``DROP_COUNT``, ``PIVOT_CODES``, ``LAST_SLOT``
      - Kept. Events the core had not yet sent are lost.
@@ -542,7 +550,8 @@ the clock named.
      - The read returns a whole 16-bit count. Drops reach the count in batches, one batch per status transfer, within
        the event delay given under Status bits.
    * - A header while the response buffer is in use (previous slot still built, detected or decided)
-     - The header is held with ``est_ready`` low until that slot's trailer has entered the symbol buffer.
+     - The header is held with ``est_ready`` low until that slot's trailer has entered the symbol buffer, or, for a
+       slot that was dropped, until its build has ended.
    * - A slot's samples start while the lane array detects the slot before
      - The samples go to the other sample buffer. Detection of the new slot starts after the slot before has left the
        feedback unit and the new slot's set has been built.
