@@ -5,8 +5,8 @@ Suleja-JD is the joint detector of the TD-SCDMA handset modem, a hard block of i
 with ten SRAM macros. It takes chip samples and channel estimates at its west edge, returns soft symbols at its east
 edge and is set up over APB at its north edge. ``core_clk`` runs at 115 MHz and ``apb_clk`` at 40 MHz. This guide
 tells you how to place it, supply it, clock it and time it at the chip top. Every measured figure in it comes from
-one run and stands in the table under Figures, which names the run. The signed-off release is 1.2, commit f32c23f
-(run R5), and section What is signed off gives its verdict and its timing on both Liberty revisions.
+one run and stands in the table under Figures, which names the run. The signed-off release is 1.3, commit 9c6bf16
+(run R7), and section What is signed off gives its verdict and its timing on both Liberty revisions.
 
 Views
 -----
@@ -212,8 +212,9 @@ input driven by ``sg13g2_buf_4`` and each port loaded with 10 fF.
      - 3.5 ns (16 ns in shift)
 
 The symbol port's budgets are wide because the demapper registers on its own side, across the turbo decoder's
-memories. This leaves ``sym_ready`` a short path inside the block, which run R5 meets at the slow corner by 0.166 ns
-(F8: 0.178 ns; figures table). An APB output never depends on an APB input in the same cycle, so every access takes one wait
+memories. This leaves ``sym_ready`` a short path inside the block, which run R7 meets at the slow corner by 0.177 ns
+(R5: 0.166 ns; figures table). The estimate inputs are the tightest port paths in R7: ``est_valid`` has 0.046 ns of
+setup slack at slow with the constraints' derates. An APB output never depends on an APB input in the same cycle, so every access takes one wait
 state (interface, section APB access).
 
 In chip terms, an input may arrive at the block's pin up to its budget plus the mean register arrival after the
@@ -314,125 +315,130 @@ slow (``est_ready`` setup). On run F4's views it failed, as it should, on an abs
 north (``every pin has the database's shapes and positions, differing: sym_ready``) and on a slow model whose
 ``sym_ready`` setup arc was raised by 0.2 ns (``slow sym_ready: setup slack -0.147 ns in the model, 0.052 ns in the
 block``). It also failed on an empty views folder. On the databases of runs R4 and R5 it passed too: 402 port slacks
-compared at each corner, the largest difference -0.050 ns at slow (``est_ready`` setup) on both.
+compared at each corner, the largest difference -0.050 ns at slow (``est_ready`` setup) on both. On R7's database it
+passed, the largest difference -0.048 ns at slow (``sym_data[25]`` setup).
 
 What is signed off
 ------------------
 
-Release 1.2 (commit f32c23f, run R5) ends in SIGNOFF PASS: setup, hold, clocks, slew, capacitance, fanout, power, IR
+Release 1.3 (commit 9c6bf16, run R7) ends in SIGNOFF PASS: setup, hold, clocks, slew, capacitance, fanout, power, IR
 drop, DRC and LVS pass in both modes at every corner. The sign-off command times with the standard-cell Liberty of the
 flow platform, revision 0.1.3. The kit installed with the block ships revision 0.1.4, and eleven cells differ in their
-tables. The block's own timing script times R5's routed database on both revisions with the sign-off command's
-parasitics, and setup and hold are met in both modes at every corner on each:
+tables. The block's own timing script times R7's routed database on both revisions with the sign-off command's
+parasitics. Hold is met in both modes at every corner on each, and setup everywhere except at slow in mode ``func`` on
+revision 0.1.4:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run R5, mode ``func``
+   * - Run R7, mode ``func``
      - Revision 0.1.3 (sign-off)
      - Revision 0.1.4 (kit)
    * - Setup slack at slow, typical, fast (ns)
-     - +0.182, +1.244, +1.850
-     - +0.034, +1.175, +1.777
+     - +0.083, +1.254, +1.862
+     - **-0.028**, +1.178, +1.801
    * - Hold slack at slow, typical, fast (ns)
-     - +0.299, +0.191, +0.112
-     - +0.253, +0.153, +0.085
+     - +0.355, +0.209, +0.110
+     - +0.326, +0.180, +0.090
    * - Worst data transition at slow (ns, limit 1.0)
-     - 0.990
-     - 0.997
+     - 0.994
+     - 1.000 (0.9996)
 
-Mode ``shift`` has setup slack from +2.62 ns and the same hold slack on each revision. Time the chip on either
-revision; on 0.1.4 the block's setup margin at slow is 0.034 ns, on ``u_feedback.read_select_q[1]`` to
-``u_feedback.partial_im_q[10]``, inside the block. The timing models of ``make views`` are written on 0.1.4.
+Mode ``shift`` has setup slack from +2.87 ns and hold slack from +0.090 ns on each revision. On 0.1.4 two paths miss
+at slow: ``est_valid`` to ``u_response_builder.mid_data[54]`` by 0.028 ns and ``u_response_builder.hdr_slot[4]`` to
+``u_sample_writer.chip[1]`` by 0.001 ns. The first starts at the ``est_valid`` pin, so an ``est_valid`` that arrives
+0.03 ns inside its budget at the slow corner closes it; the second lies inside the block. Time the chip on revision
+0.1.3, or on 0.1.4 with that allowance on ``est_valid``. The timing models of ``make views`` are written on 0.1.4.
 
-One item of the plan stands on the pending list as a note: the SRAM clock lead is 1.888 ns at slow against the planned
-1.1 ns, and SRAM input hold is met (+0.393 ns at slow, +0.125 ns at fast).
+One item of the plan stands on the pending list as a note: the SRAM clock lead is 1.908 ns at slow against the planned
+1.1 ns, and SRAM input hold is met (+0.463 ns at slow, +0.165 ns at fast).
 
-Release 1.1 (commit 21f6989, run F8) was signed off on revision 0.1.3 alone. On revision 0.1.4 it misses setup by
-0.107 ns at slow in func, on four lane-accumulator endpoints (0.1.3: +0.187 ns); use release 1.2.
+Release 1.2 (commit f32c23f, run R5) met setup and hold on both revisions (0.1.4: +0.034 ns at slow), but has two Schur
+steps and a scheduler that a complete slot without a set can stop (interface, section Sample stream, rule 2). Release
+1.1 (commit 21f6989, run F8) was signed off on revision 0.1.3 alone and misses setup on 0.1.4 by 0.107 ns.
 
 Figures
 -------
 
-The figures below come from run F8 (routed database of commit f9da876, the release run of release 1.1) and run R5
-(routed database of commit f32c23f, the release run of release 1.2). Sign-off figures come from ``make signoff
+The figures below come from run R5 (routed database of commit f32c23f, the release run of release 1.2) and run R7
+(routed database of commit 9c6bf16, the release run of release 1.3). Sign-off figures come from ``make signoff
 SIGNOFF_FLAGS=--record``, and view figures from the scripts of ``make views`` and ``make check-views`` on the same
-database with the sign-off parasitics; R5's views were built and checked after its run, and the check passed. Times
-are in ns, at slow, typical and fast unless a row says otherwise.
+database with the sign-off parasitics; R5's and R7's views were built and checked after their runs, and the checks
+passed. Times are in ns, at slow, typical and fast unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run F8
      - Run R5
+     - Run R7
      - Source
    * - ``core_clk`` insertion at the clock pin, minimum and maximum over every sink
-     - 0.327 and 2.676, 0.219 and 1.869, 0.160 and 1.386
      - 0.337 and 2.960, 0.223 and 1.995, 0.160 and 1.444
+     - 0.351 and 3.047, 0.232 and 2.058, 0.167 and 1.487
      - timing models
    * - ``core_clk`` register arrival, earliest, mean and latest
-     - 1.894, 2.243 and 2.647; 1.237, 1.457 and 1.843; 0.861, 1.012 and 1.360
      - 2.213, 2.481 and 2.927; 1.410, 1.608 and 1.968; 0.973, 1.116 and 1.417
+     - 2.179, 2.492 and 3.013; 1.408, 1.612 and 2.030; 0.976, 1.120 and 1.464
      - ``suleja_jd_CORNER.clocks``
    * - ``apb_clk`` insertion at the clock pin, minimum and maximum
-     - 2.056 and 2.216, 1.279 and 1.408, 0.858 and 0.943
      - 2.231 and 2.432, 1.385 and 1.551, 0.927 and 1.044
+     - 2.441 and 2.588, 1.514 and 1.638, 1.015 and 1.094
      - timing models
    * - ``apb_clk`` mean register arrival
-     - 2.147, 1.339, 0.900
      - 2.344, 1.464, 0.987
+     - 2.478, 1.545, 1.040
      - ``suleja_jd_CORNER.clocks``
    * - Mean register arrival with ``sg13g2_buf_4`` on the clock pin, ``core_clk`` and ``apb_clk``
-     - 2.374 and 2.197, 1.540 and 1.368, 1.063 and 0.917
      - 2.607 and 2.391, 1.689 and 1.492, 1.167 and 1.003
+     - 2.623 and 2.529, 1.695 and 1.574, 1.171 and 1.057
      - sign-off, ``clocks``
    * - Port skew at the registers, ``core_clk``, at slow
-     - 0.359
      - 0.273
+     - 0.314
      - sign-off, ``clocks``
    * - Worst port setup slack at slow, samples, estimates, ``est_ready``, ``sym_ready``, symbol outputs, APB in and
        out, scan in and out
-     - 2.385, 0.578, 1.847, 0.178, 0.834, 5.010 and 9.877, 1.244 and 1.653
      - 2.716, 0.540, 3.510, 0.166, 1.603, 5.174 and 10.070, 1.525 and 2.391
+     - 1.994, 0.046, 2.518, 0.177, 1.560, 5.668 and 10.242, 1.355 and 3.358
      - ``make check-views``, block with the constraints' derates
    * - Worst port hold slack at fast, same order
-     - 0.121, 0.068, 0.757, 0.095, 0.275, 0.085 and 0.129, 0.125 and 0.286
      - 0.081, 0.077, 0.244, 0.102, 0.279, 0.085 and 0.121, 0.088 and 0.249
+     - 0.148, 0.149, 0.634, 0.145, 0.325, 0.085 and 0.139, 0.157 and 0.178
      - ``make check-views``, block with the constraints' derates
    * - Setup slack, mode ``func``
-     - +0.187, +1.244, +1.831
      - +0.182, +1.244, +1.850
+     - +0.083, +1.254, +1.862
      - sign-off, ``slack``
    * - Hold slack, mode ``func`` and mode ``shift``
-     - +0.366 and +0.366, +0.212 and +0.212, +0.111 and +0.111
      - +0.299 and +0.299, +0.191 and +0.191, +0.112 and +0.112
+     - +0.355 and +0.350, +0.209 and +0.209, +0.110 and +0.110
      - sign-off, ``slack``
    * - Model against block, largest port slack difference
-     - -0.048, -0.030, -0.020 (``est_ready`` setup)
      - -0.050, -0.032, -0.020 (``est_ready`` setup)
+     - -0.048, -0.030, -0.020 (``sym_data[25]`` setup)
      - ``make check-views``
    * - Model against block, output hold reading better in the model
-     - up to 0.470, 0.290, 0.192
      - up to 0.432, 0.266, 0.174
+     - up to 0.473, 0.289, 0.186
      - ``make check-views``
    * - With 5% derates on the model, input setup and input hold reading better than in the block
-     - up to 0.399 and 0.233, 0.244 and 0.144, 0.155 and 0.096
      - up to 0.401 and 0.213, 0.246 and 0.136, 0.158 and 0.093
+     - up to 0.360 and 0.251, 0.222 and 0.157, 0.144 and 0.107
      - ``make check-views``
    * - Scan chains
      - 8 chains of 1,149 to 1,150 flip-flops
-     - 8 chains of 1,149 to 1,150 flip-flops
+     - 8 chains of 1,189 to 1,190 flip-flops
      - ``reports/scan_chains.txt``
    * - Power at typical over the workload
-     - 77.86 mW, of it 30.18 mW in the clock network and 11.33 mW in the macros, leakage 0.023 mW
      - 78.14 mW, of it 29.68 mW in the clock network and 11.32 mW in the macros, leakage 0.024 mW
+     - 80.87 mW, of it 30.24 mW in the clock network and 12.19 mW in the macros, leakage 0.025 mW
      - sign-off, ``power``
    * - Static IR drop, worse rail
-     - 0.147% (1.76 mV), so the block uses 7.3% of the 2% limit
      - 0.117% (1.40 mV), so the block uses 5.8% of the 2% limit
+     - 0.154% (1.85 mV), so the block uses 7.7% of the 2% limit
      - sign-off, ``ir``
    * - Cells and utilization
-     - 89,227 cells at 61.6%, none outside the approved list
      - 91,230 cells at 62.4%, none outside the approved list
+     - 94,515 cells at 63.5%, none outside the approved list
      - sign-off, ``size``, and ``make own-cells``

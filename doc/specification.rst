@@ -714,8 +714,8 @@ restated here as about 65,000 to 70,000 cells, and five lanes would move further
 from the flip-flops of the pipelined lanes and operand network, the feedback unit at about 16,000 cells against its
 budget of 6,000, and the lane array's sequencer and operand selects. Release 1.3 adds about 3,000 cells to release
 1.2's 65,355: the response builder's pair copy and squared norm (about 1,300) and the lane array's held pivot
-accumulators, ``INV`` waits and group counts (about 1,400). The table gives release 1.3's netlist as run R6
-synthesized it (commit 48b1ae5).
+accumulators, ``INV`` waits and group counts (about 1,400). The table gives the netlist of commit 48b1ae5 as run R6
+synthesized it. Release 1.3 (commit 9c6bf16, run R7) synthesizes to 68,241 cells.
 
 .. list-table::
    :header-rows: 1

@@ -720,3 +720,26 @@ records only.
      - 94,910
      - not measured
      - eco-trials-1.3
+   * - R7
+     - commit 9c6bf16 (release 1.3 with the scheduler's drop at the head of the slot order), clean checkout
+     - sign-off: SIGNOFF PASS (29 checks passed); the timing script misses setup at slow in func on 0.1.4 by 0.028 ns
+     - +0.083 on 0.1.3, -0.028 on 0.1.4 (sign-off parasitics)
+     - 0.00 on 0.1.3, -0.03 on 0.1.4
+     - +0.110 on 0.1.3, +0.090 on 0.1.4
+     - 0
+     - 0
+     - 94,515
+     - 1.524
+     - full-pass-r7
+   * - R8
+     - commit 5261140, not on main (R7 with stop_fill from the header side alone, runs/stop-fill-r8.patch), clean
+       checkout
+     - ECO round 2: stopped once R7 had passed; round 1 routed -2.805 ns from -0.302 ns extracted
+     - -0.230 (global route)
+     - -0.28
+     - not read
+     - 0
+     - not run
+     - 94,288
+     - 1.525
+     - full-pass-r7
