@@ -103,7 +103,7 @@ Closed in release 1.3:
   `bench_slot_cycles` is 29,782, from workload slots that run all three steps and solves; the testbench fails a
   workload slot of any other length.
 - R6's failing path, the write queue's address sum (-0.329 ns on 0.1.4), is gone: commit 406df3c forms it a stage
-  earlier, and it is not among R7's worst paths.
+  earlier, setup is met on revision 0.1.3, and the two paths that miss on 0.1.4 (below) lie elsewhere.
 - The port-register step of the global-route stage ran through sign-off in R7. It read the port registers from -0.134
   to +0.296 ns of the mean and added no buffer; sign-off reads a port skew of 0.314 ns (R6 0.345 ns).
 - The interface states what the block does at several edges: the `COMMIT` bit 0 time in `apb_clk` edges, a set whose
@@ -131,8 +131,8 @@ them open.
 
 Weaknesses noticed and not changed:
 
-- The ECO stage loses 0.05 to 0.10 ns in each round when it reroutes (R6, R7), and far more in some first rounds: R5
-  lost 1.3 ns and trial R8 2.5 ns. In R5 the cause was a resized cell legalized across the band gap. The changes of
+- The ECO stage loses setup in each round when it reroutes, about 0.2 ns in R6 and 0.05 to 0.10 ns in R7, and far
+  more in some first rounds: R5 lost 1.3 ns and trial R8 2.5 ns. In R5 the cause was a resized cell legalized across the band gap. The changes of
   the ECO trials, which fixed R5's first round but ended worse on R6's database, are kept as
   `runs/eco-trials-1.3.patch`, a diff against commit 110a223 to apply with `git apply` at that commit; they are
   outside the flow and CI.
