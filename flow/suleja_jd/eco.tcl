@@ -8,7 +8,10 @@ array set eco_rc_scale $wire_cap_scale
 
 # Repair limits
 set eco_max_utilization 70
-set eco_setup_margin 0.0
+# Setup is repaired 0.1 ns past zero. In run R7 the stage's own extraction read setup 0.075 ns better at slow than
+# the sign-off command's, and its last round, at -0.001 ns on revision 0.1.4, left -0.028 ns at sign-off. Trial E6,
+# this stage with the margin on R7's routed database, ended at +0.081 ns on 0.1.4 on the sign-off parasitics.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 set eco_max_buffer_percent 6
 set eco_driver_buffer sg13g2_buf_8
