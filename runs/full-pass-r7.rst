@@ -135,6 +135,46 @@ Its first ECO round lost 2.5 ns on rerouting, as R5's first round lost 1.3 ns (-
 was not read; in R5 the ECO trials of release 1.3 traced it to a resized cell legalized across the band gap (run
 record "ECO trials for release 1.3").
 
+Trial E6
+--------
+
+Trial E6 reran the ECO stage (``make eco``, 12 threads) on a copy of R7's build folder in a checkout of commit bab6b56
+with one setting changed, ``eco_setup_margin`` from 0.0 to 0.1 ns, since the stage's own extraction had read 0.075 ns
+better than the sign-off command's in R7. Every earlier stage kept R7's database, as its inputs were unchanged. The
+stage ended after two rounds with every limit met:
+
+.. code-block:: text
+
+   eco: repair_setup   slow setup   0.102 ns   (round 1, before rerouting; R7 +0.029 ns)
+   eco: final          slow setup  -0.005 ns TNS -0.01 ns (1 ends)  slew 14   (round 1, rerouted; R7 -0.072 ns)
+   eco: repair_setup   slow setup   0.152 ns   (round 2, before rerouting)
+   eco: final          slow setup   0.081 ns  hold 0.250 ns  slew 0  cap 0  fanout 0   (round 2)
+   eco: final          slow_r013 setup   0.322 ns  hold 0.325 ns
+   stage eco        cells  94506  utilization  63.5%  time 2257 s
+
+``make final``, then ``signoff run --only parasitics,slack,electrical,clocks`` on its final database: all four checks
+passed, setup +0.281 ns at slow on revision 0.1.3 (R7 +0.083 ns), hold +0.113 ns. ``make own-timing-revisions`` on
+those parasitics met setup, hold and data transitions on both revisions:
+
+.. code-block:: text
+
+   revision  mode   corner  setup_wns  setup_tns   hold_wns data_slew_ns over_limit  verdict
+   0.1.3     func   slow       0.2811     0.0000     0.3532       0.9955         0  met
+   0.1.3     func   typ        1.3106     0.0000     0.2081            -         -  met
+   0.1.3     func   fast       1.9005     0.0000     0.1130            -         -  met
+   0.1.3     shift  slow       2.4156     0.0000     0.3491       0.9955         0  met
+   0.1.3     shift  typ        4.7813     0.0000     0.2081            -         -  met
+   0.1.3     shift  fast       6.1213     0.0000     0.1130            -         -  met
+   0.1.4     func   slow       0.0806     0.0000     0.3233       0.9987         0  met
+   0.1.4     func   typ        1.2357     0.0000     0.1796            -         -  met
+   0.1.4     func   fast       1.8417     0.0000     0.0927            -         -  met
+   0.1.4     shift  slow       2.3490     0.0000     0.2888       0.9987         0  met
+   0.1.4     shift  typ        4.7302     0.0000     0.1796            -         -  met
+   0.1.4     shift  fast       6.0841     0.0000     0.0927            -         -  met
+
+The setting is on main from commit c84b3e2. E6 is a trial: its database did not come from an empty build folder,
+so it is not a release run. E6_FULL
+
 Noticed
 -------
 

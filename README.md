@@ -21,7 +21,8 @@ where setup is met by +0.083 ns (run record "Full pass R7 (release 1.3)"). Relea
 steps, none at three), at 29,782 cycles for the workload slot against the goal of 30,000 (specification, section Three
 Schur steps). It also mends the scheduler so that a complete slot whose set never comes cannot stop the block: a
 start that finds fewer than two free places drops such a slot when it heads the slot order (interface, section Sample
-stream). Commits after 9c6bf16 change documents, run records and the pending list only.
+stream). Commits after 9c6bf16 change documents, run records and the pending list, and commit c84b3e2 gives the ECO stage a
+setup margin of 0.1 ns (below), so main's flow differs from release 1.3's in that one setting.
 
 Release 1.2 is commit f32c23f (RTL, constraints and flow of commit c6e98a6), signed off by run R5 with SIGNOFF PASS,
 with setup and hold met on both Liberty revisions (run record "Full pass R5 (release 1.2)"). It has two Schur steps
@@ -116,8 +117,11 @@ Open, with their figures in `signoff/pending`:
 - Timing on Liberty revision 0.1.4 misses at slow in func by 0.028 ns (`flow_liberty_revision`): `est_valid` to
   `u_response_builder.mid_data[54]` (-0.028 ns), whose enable runs 2.2 ns through seven buffers from the estimate
   port to the register beside the sample buffers, and the header's slot compare into the sample writer's chip count
-  (-0.001 ns). The ECO stage repairs to 0 ns on its own extraction, which read 0.075 ns better than the sign-off
-  command's in R7.
+  (-0.001 ns). R7's ECO stage repaired to 0 ns on its own extraction, which read 0.075 ns better than the sign-off
+  command's. Trial E6 reran that stage on R7's routed database with a setup margin of 0.1 ns: on the sign-off
+  parasitics setup is +0.281 ns on 0.1.3 and +0.081 ns on 0.1.4, and the timing script meets both revisions (run
+  record "Full pass R7 (release 1.3)", section Trial E6). The margin is on main from commit c84b3e2, but no release
+  run has built it from an empty build folder, so the row stays open.
 - The SRAM lead is 1.908 ns at slow, above the planned 1.1 ns (figures table); SRAM input hold and setup are met.
 - The midamble case meets its 1-LSB bound only in the first decided block of each field.
 - Mutants 2, 13, 29 and 108 survive the bench. 2 and 108 change no output in any reachable state and 29 changes only
