@@ -173,7 +173,7 @@ those parasitics met setup, hold and data transitions on both revisions:
    0.1.4     shift  fast       6.0841     0.0000     0.0927            -         -  met
 
 The setting is on main from commit c84b3e2. E6 is a trial: its database did not come from an empty build folder,
-so it is not a release run. E6_FULL
+so it is not a release run.
 
 Noticed
 -------
