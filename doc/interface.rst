@@ -148,8 +148,8 @@ slots, each counted once.
 
 1. A new ``smp_first`` arrives before the slot's 864th word. The cut slot is dropped and the new slot takes its buffer.
 2. A ``smp_first`` finds fewer than two free places in the slot order (see Symbol port), and the slot at the head of the
-   order is complete and still waits for its estimate set. That slot is dropped, even when the new slot is then
-   dropped for want of places.
+   order is complete and its estimate set has not been accepted. That slot is dropped, whether the new slot then
+   starts by rule 1 or is dropped by rule 3.
 3. A ``smp_first`` that does not cut a slot short finds fewer than two free places. The new slot is dropped.
 4. A ``smp_first`` that does not cut a slot short finds no free buffer. If a buffer holds a complete slot whose
    estimate set has not been accepted, the older such slot is dropped and the new slot takes its buffer. Otherwise
