@@ -172,6 +172,13 @@ those parasitics met setup, hold and data transitions on both revisions:
    0.1.4     shift  typ        4.7302     0.0000     0.1796            -         -  met
    0.1.4     shift  fast       6.0841     0.0000     0.0927            -         -  met
 
+A full ``signoff run`` on E6's final database (every check, no ``--record``, called directly rather than through
+``make signoff``) passed 28 checks, ``drc`` (2278 s), ``lvs``, ``gatesim`` 24 of 24, ``slack``, ``electrical``,
+``clocks``, ``power`` (80.87 mW) and ``ir`` among them. Two failed for reasons outside the layout: ``rebuilt`` could
+not run, since the command was called without ``make rebuilt`` before it, and ``record`` compared the figures with
+the record of that checkout (commit bab6b56), which was still R5's, so release 1.3's cells, power, endpoint counts
+and midamble figure differ from it.
+
 The setting is on main from commit c84b3e2. E6 is a trial: its database did not come from an empty build folder,
 so it is not a release run.
 

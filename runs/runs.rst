@@ -745,8 +745,8 @@ records only.
      - full-pass-r7
    * - E6
      - R7's routed database, ECO stage rerun with a setup margin of 0.1 ns (commit bab6b56 and that setting)
-     - ECO stage done in two rounds; sign-off parasitics, slack, electrical and clocks pass; the timing script meets
-       both revisions
+     - ECO stage done in two rounds; the full sign-off run passes 28 checks and fails rebuilt (not built) and record
+       (R5's record); the timing script meets both revisions
      - +0.281 on 0.1.3, +0.081 on 0.1.4 (sign-off parasitics)
      - 0.00
      - +0.113 on 0.1.3, +0.093 on 0.1.4

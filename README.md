@@ -119,8 +119,10 @@ Open, with their figures in `signoff/pending`:
   port to the register beside the sample buffers, and the header's slot compare into the sample writer's chip count
   (-0.001 ns). R7's ECO stage repaired to 0 ns on its own extraction, which read 0.075 ns better than the sign-off
   command's. Trial E6 reran that stage on R7's routed database with a setup margin of 0.1 ns: on the sign-off
-  parasitics setup is +0.281 ns on 0.1.3 and +0.081 ns on 0.1.4, and the timing script meets both revisions (run
-  record "Full pass R7 (release 1.3)", section Trial E6). The margin is on main from commit c84b3e2, but no release
+  parasitics setup is +0.281 ns on 0.1.3 and +0.081 ns on 0.1.4, and the timing script meets both revisions. A full
+  sign-off run on E6's database passed 28 checks, DRC and LVS among them, and failed only `rebuilt`, which was not
+  built, and `record`, which that checkout compared with R5's record (run record "Full pass R7 (release 1.3)",
+  section Trial E6). The margin is on main from commit c84b3e2, but no release
   run has built it from an empty build folder, so the row stays open.
 - The SRAM lead is 1.908 ns at slow, above the planned 1.1 ns (figures table); SRAM input hold and setup are met.
 - The midamble case meets its 1-LSB bound only in the first decided block of each field.
